@@ -138,7 +138,7 @@ Registers
 offset name         access fields (reset value)
 ====== ============ ====== ====================================================
 0x000  CTRL         rw     [0] enable (0)
-0x004  SCALE        rw     [3:0] in_shift (8), [11:8] bm_shift (6),
+0x004  SCALE        rw     [3:0] in_shift (8), [11:8] bm_shift (8),
                            [18:16] so_shift (2)
 0x008  BUS_STATUS   ro/w1c [0] read abandoned, sticky, write 1 to clear (0);
                            [1] core in reset; [2] refresh in progress

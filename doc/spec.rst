@@ -23,12 +23,13 @@ A burst is 148 symbols, numbered n = 0 to 147: 3 tail, 58 data, 26 training,
 58 data and 3 tail symbols. Training occupies n = 61 to 86, the left data
 n = 3 to 60 and the right data n = 87 to 144.
 
-The derotator has already removed the wanted user's symbol rotation (3pi/8
-for 16QAM, -pi/4 for 32QAM). The GMSK interferer keeps its own pi/2 per
-symbol, so relative to the wanted user it turns by pi/8 (16QAM) or 3pi/4
-(32QAM) a symbol. We write this as a phase index in steps of pi/8::
+The derotator has already removed the wanted user's symbol rotation (pi/4
+for 16QAM, -pi/4 for 32QAM, 3GPP TS 45.004, sections 5 and 6). The GMSK
+interferer keeps its own pi/2 per symbol, so relative to the wanted user it
+turns by pi/4 (16QAM) or 3pi/4 (32QAM) a symbol. We write this as a phase
+index in steps of pi/8::
 
-    phi(n) = (kappa * n) mod 16      kappa = 1 (16QAM), 6 (32QAM)
+    phi(n) = (kappa * n) mod 16      kappa = 2 (16QAM), 6 (32QAM)
 
 and rho(n) = exp(j pi phi(n) / 8).
 
@@ -114,11 +115,15 @@ n = 65 to 86, in which every unknown symbol is training::
 
 The normal matrix is 8 x 8 Hermitian. It is factored as L D L^H with one
 real reciprocal per pivot and the taps are found by forward and back
-substitution. The exact integer steps, the widths and the pivot test are
-given in the section "Estimator arithmetic" below. The result is eight
-complex taps h_0..h_4 and g_0..g_2, each component a 16-bit signed value in
-units of 1/16 of a scaled sample (Q4). A burst whose pivot test fails is
-processed with all taps zero and its frame header carries the estimate flag.
+substitution. The exact integer steps and widths are given in the section
+"Estimator arithmetic" below. The result is eight complex taps h_0..h_4 and
+g_0..g_2, each component a 16-bit signed value in units of 1/16 of a scaled
+sample (Q4).
+
+The normal matrix depends only on the two training codes and the
+modulation, never on the samples. Every pair of different codes gives a
+well-conditioned matrix in both modulations, so no pivot test is needed. A
+burst with equal codes is a reserved header and is dropped at the intake.
 
 Hypothesis tables
 -----------------
@@ -139,34 +144,37 @@ flops.
 Joint trellis
 -------------
 
-The right half runs forward over n = 87 to 147 and the left half backward
-over n = 60 down to 0, each in 61 steps t = 0 to 60. Each half has 8 states
+Both halves run forward in time, the left half over n = 3 to 63 and the
+right half over n = 87 to 147, each in 61 steps t = 0 to 60. A half that ran
+backward would meet each new symbol through the last and weakest tap h_4,
+and the reference model showed it misdecoding most symbols, so the left
+half starts from the leading tail instead. Each half has 8 states
 sigma = 2q + b, where q is the subset of the newest wanted symbol and b is 0
 for an interferer symbol +1 and 1 for -1.
 
 For each step the newest symbol pair is hypothesised and the older symbols
 come from the predecessor's survivor:
 
-===================== ================== ===================
-quantity              right half         left half
-===================== ================== ===================
-symbol decided        n = 87 + t         n = 60 - t
-sample used           x[n]               x[n + 4]
-newest wanted tap     T_0                T_4
-older wanted taps     T_1..T_4 on        T_3..T_0 on
-                      s[n-1]..s[n-4]     s[n+1]..s[n+4]
-newest interferer     beta[n], C_0       beta[n+2], C_2
-older interferer      beta[n-1], C_1;    beta[n+3], C_1;
-                      beta[n-2], C_2     beta[n+4], C_0
+===================== =========================================
+quantity              both halves
+===================== =========================================
+symbol decided        n = 3 + t (left), n = 87 + t (right)
+sample used           x[n]
+newest wanted tap     T_0 on s[n]
+older wanted taps     T_1..T_4 on s[n-1]..s[n-4]
+newest interferer     C_0 on beta[n]
+older interferer      C_1 on beta[n-1], C_2 on beta[n-2]
 phase of a term       phi(index of its interferer symbol)
-===================== ================== ===================
+===================== =========================================
 
 Each state p keeps a survivor of its four newest wanted symbol indices
 S_p1..S_p4 (S_p1 newest) and its two newest interferer signs B_p1, B_p2.
-At t = 0 every state's survivor holds the known symbols next to the training
-(right: s[86], s[85], s[84], s[83] and beta[86], beta[85]; left: s[61],
-s[62], s[63], s[64] and beta[63], beta[64]). The path metric of the state
-that those symbols name is 0 and the others start at 16384.
+At t = 0 every state's survivor holds the known symbols before the half
+(left: s[2], s[1], s[0] and s[-1], all 3 + 3j, and beta[2] = beta[1] = +1;
+right: s[86], s[85], s[84], s[83] and beta[86], beta[85]). Symbol s[-1] lies
+before the burst and is taken as a tail symbol. The path metric of the state
+that those symbols name (state 0 for the left half) is 0 and the others
+start at 16384.
 
 Branch metric
 ~~~~~~~~~~~~~
@@ -208,9 +216,12 @@ the same half.
 Traceback and soft output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each half ends in a tail, so traceback of each half starts from state 0 at
-t = 60 and follows the stored predecessors down to t = 0. Steps t = 58 to 60
-decide tail symbols and give no output. Each data step gives the symbol
+Each half ends on known symbols, so its traceback starts from the state
+they name at t = 60 and follows the stored predecessors down to t = 0. The
+right half ends on the tail (n = 147, state 0). The left half ends on the
+training symbols s[63] and beta[63], so it starts from state
+2 q(s[63]) + b(beta[63]), which follows from the two codes. Steps t = 58 to 60
+decide known symbols and give no output. Each data step gives the symbol
 index u, hence its label, and the reliability::
 
     rel = min(63, md >> so_shift)
@@ -234,6 +245,181 @@ header bits  content
 4:2          slot
 5            modulation (1 for 32QAM)
 6            late: the header left after its release cycle
-7            estimate flag: the pivot test failed
-31:8         zero
+31:7         zero
 ============ ================================================
+
+Schedule
+--------
+
+A burst is processed once its last sample is in and the burst before it has
+left the trellis. Channel estimation, table loading and the trellis run one
+after another on the burst buffer that holds the burst. Traceback follows
+when the frame ahead has left the output buffer, and may overlap the next
+burst's estimation and trellis, because the survivor and metric-difference
+banks keep two bursts (address bit 7 is the burst's sequence parity).
+
+Trellis
+~~~~~~~
+
+With ``LANES`` = 8, lane sigma computes the candidates of next state sigma.
+A step takes K x 8 cycles (64 for 32QAM, 32 for 16QAM), one candidate of
+every state in each cycle. The two halves alternate step by step (left step
+0, right step 0, left step 1, ...), each with its own path metrics and
+survivors. While the lanes work on one half, the other half's decisions
+from its previous step drain from the lane pipeline, its metrics are
+normalised, its survivors updated and its eight base values computed. No
+cycle is lost between steps, so the trellis takes 2 x 61 x 8K cycles plus
+the pipeline fill.
+
+With ``LANES`` = 12 the lanes form four groups of three, each serving a pair
+of states (2q and 2q + 1, which share the subset q and so the table
+outputs). A pair has 2 x 8K candidates, which three lanes cover in
+ceil(16K / 3) cycles (43 for 32QAM), with a compare stage in front of each
+ACS that merges the three lanes' candidates of a cycle. Any count between 8
+and 12 gives no shorter step, because a state's candidates cannot be spread
+over fewer than 64 / ceil(LANES / 8) cycles without whole groups.
+
+Cycle budget
+~~~~~~~~~~~~
+
+For a 32QAM burst at ``LANES`` = 8, counted from the last sample's handshake:
+
+============================================ ========
+step                                         cycles
+============================================ ========
+channel estimation                           1,000
+hypothesis tables                            250
+trellis, 2 x 61 x 64, with pipeline fill     7,870
+traceback and soft output                    300
+total                                        9,420
+headroom to the 11,000-cycle release         1,580
+============================================ ========
+
+The figures are upper bounds that the units are built to. The PROC
+register reports the real figure of each burst. A pipeline bubble at every
+step would cost 122 cycles a cycle of bubble.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+``jdet_ctrl`` keeps three descriptors, one for each burst between its first
+sample and its frame's last word. A descriptor holds the header, the
+configuration copied at ``smp_first``, and the release cycle, which is a
+free-running 16-bit cycle count at the last sample's handshake plus 11,000.
+At most three bursts can be in the block at once: one filling a burst
+buffer, one in processing (or waiting to be) in the other buffer, and one
+whose frame waits in the output buffer. For example, with 16QAM bursts
+offered as early as the port allows, releases at 11,000, about 16,000 and
+about 21,000 cycles can be pending at the same time. Each descriptor has its
+own due flag, set when the count reaches its release cycle, so a frame held
+up behind a late one is known to be late.
+
+Clocks and resets
+-----------------
+
+============ ============= ============ ========================
+clock        functional    scan shift   uncertainty setup/hold
+============ ============= ============ ========================
+``clk_core`` 12.5 ns       50 ns        0.375 / 0.05 ns
+``hclk``     25 ns         50 ns        0.375 / 0.05 ns
+============ ============= ============ ========================
+
+The clocks are asynchronous. Two modes are timed: ``func`` (``scan_en`` and
+``test_mode`` low) and ``shift`` (both high). Sign-off corners are
+ss_100C_1v60 with maximum RC and ff_n40C_1v95 with minimum RC for timing, and
+tt_025C_1v80 for power, IR drop and clock slew. On-chip variation is 5% on
+cells and nets, early and late, and 10% on the SRAMs, whose Liberty exists
+at the typical corner only.
+
+Only two kinds of signal cross between the clocks: the configuration copy
+(hclk to core) and the status snapshot (core to hclk). Both are four-phase
+handshakes whose data sits in a holding register on the sending side, so
+the receiving side samples data that has been still for at least two of its
+own cycles. The request and acknowledge pass through ``jdet_sync``. Every
+crossing, and ``rst_core_n``, is bounded by one ``clk_core`` period
+(12.5 ns) of data delay with the hold check cut.
+
+The core reset is released through ``jdet_reset_sync``. In test mode the raw
+pin drives the core flops so that the tester controls it. The AHB reset is
+released synchronously to ``hclk`` by the bus and is timed as an AHB input.
+
+Clock gating
+~~~~~~~~~~~~
+
+Units gate their own clock with ``jdet_clock_gate`` while idle: the
+estimator outside estimation, the tables outside loading, the lanes and ACS
+outside the trellis, and the traceback outside its run. Synthesis adds a gate
+for each group of registers that share an enable. All gates are
+sky130_fd_sc_hd__sdlclkp cells whose test enable is ``scan_en``, so every flop
+clocks in shift mode.
+
+Estimator arithmetic
+--------------------
+
+We multiply equation n by conj(rho(n)). Because rho(n-k) = rho(n) rho(-kappa k)
+exactly, every interferer column becomes a real sign beta[n-k], while the
+wanted columns pick up the rotation. The least-squares solution is unchanged,
+since every row is scaled by a value of modulus one. With c[n] = 1 - 2 d[n-61]
+(so s[n] = 3(1 + j) c[n]) and the columns written as (1 + j) c[n-k] conj(rho(n))
+and (1 + j) beta[n-k], the normal equations become N z = P, in which N contains
+only sign counts and sums of the rotation. The taps follow from z at the end.
+
+The estimator uses its own Q16 rotation table, finer than the Q14 one of the
+hypothesis tables. R(m) for m = 0 to 4 is 65536, 60547, 46341, 25080 and 0
+in the real part, with the imaginary part R(4 - m) and R(m + 4) = j R(m).
+
+Below, ``round_s(v) = (v + 2^(s-1)) >> s``. Rounding and saturation act on
+the real and imaginary parts separately, and every sum is exact before it
+is rounded, so the order of accumulation is free. Indices k, l run over the
+unknowns 0 to 7 (0 to 4 wanted, 5 to 7 interferer) and n over 65 to 86.
+
+Normal matrix and right-hand side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+N is exact in Q31 and P is exact in Q6 of a scaled sample::
+
+    N[k][l]     = 2^31 sum_n c[n-k] c[n-l]                     k, l < 5
+    N[5+k][5+l] = 2^31 sum_n beta[n-k] beta[n-l]               k, l < 3
+    N[k][5+l]   = 2^15 sum_n c[n-k] beta[n-l] R(phi(n))         N[5+l][k] its conjugate
+
+    y[n]   = round_10(conj(R(phi(n))) x[n])                    (Q6, 19 bits)
+    P[k]   = 64 sum_n c[n-k] x[n]                              k < 5
+    P[5+l] = sum_n beta[n-l] y[n]                              (23 bits)
+
+Factorisation
+~~~~~~~~~~~~~
+
+N = L D L^H is computed column by column, j = 0 to 7. F holds the pivots
+times the conjugated row j, and V the new column::
+
+    F[k]    = sat_22(round_17(D[k] conj(L[j][k])))                     k < j
+    V[i]    = sat_22(round_17(N[i][j] - sum_{k<j} L[i][k] F[k]))       i >= j
+    D[j]    = real part of V[j]
+    e[j]    = 19 - (bit length of D[j])
+    r[j]    = floor((2^35 - 1) / (D[j] 2^e[j]))                        (17 bits)
+    L[i][j] = sat_18(round_(18-e[j])(V[i] r[j]))                       i > j
+
+L is in Q17 and D in Q14. For every combination of the two training codes
+and the modulation (all 128, equal codes included) every pivot lies in
+131,333 <= D[j] <= 360,448, so e[j] is 0 to 3, and no component of L
+exceeds 96,630. Nothing saturates in the factorisation and no pivot test is
+made, so the ``singular`` output of the estimator is always low.
+
+Solution and taps
+~~~~~~~~~~~~~~~~~
+
+Forward substitution (w in Q4), division by the pivots (u in Q6) and back
+substitution (z in Q6) are::
+
+    w[i] = sat_22(round_17(2^15 P[i] - sum_{k<i} L[i][k] w[k]))        i = 0 to 7
+    u[i] = sat_22(round_(19-e[i])(w[i] r[i]))
+    z[i] = sat_22(round_17(2^17 u[i] - sum_{k>i} conj(L[k][i]) z[k]))  i = 7 down to 0
+
+The taps in Q4 are::
+
+    h_k = sat_16(round_19((21845 - 21845j) z[k]))                      k = 0 to 4
+    g_l = sat_16(round_18(R(kappa l) z[5+l]))                          l = 0 to 2
+
+The first line is (1 - j) z[k] / 24 and the second undoes the derotation of
+the interferer taps. Against a floating-point least-squares solution of the
+same scaled samples, the taps differ by at most about one Q4 step.

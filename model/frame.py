@@ -1,0 +1,15 @@
+# Result frame: header word and soft bytes packed four to a word
+
+
+def header(carrier, slot, mod, late=0):
+    return carrier | (slot << 2) | (mod << 5) | (late << 6)
+
+
+def pack(soft):
+    words = []
+    for i in range(0, len(soft), 4):
+        word = 0
+        for j, value in enumerate(soft[i:i + 4]):
+            word |= value << (8 * j)
+        words.append(word)
+    return words

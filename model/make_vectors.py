@@ -1,0 +1,98 @@
+# Writes the test vectors tests/cases/*.hex from seeded random bursts through the model
+
+import argparse
+import os
+import sys
+
+from channel import Source, make_burst
+from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, detect
+from symbols import LEFT_DATA, MOD32, RIGHT_DATA
+from vectors import case_text
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
+
+SNR_DB = 30.0
+CI_LOW_DB = 6.0
+CI_HIGH_DB = 10.0
+LEVEL = 600.0
+
+# name, seed, bursts as (carrier, slot, mod, scaling step)
+M16 = 0
+M32 = MOD32
+CASES = (
+    ("c16", 16, [(0, 1, M16, 0), (1, 4, M16, 0), (2, 6, M16, 0)]),
+    ("c32", 32, [(0, 2, M32, 0), (1, 5, M32, 0), (2, 7, M32, 0)]),
+    ("mixed", 6, [(0, 0, M16, 0), (1, 0, M32, 0), (2, 0, M16, 0),
+                  (3, 0, M16, 0), (0, 1, M32, 0), (1, 1, M16, 0)]),
+    ("config", 2, [(3, 3, M32, 0), (3, 4, M32, 1)]),
+    ("workload", 8, [(0, 0, M32, 0), (1, 1, M32, 0), (2, 2, M32, 0), (3, 3, M32, 0),
+                     (0, 4, M32, 0), (1, 5, M32, 0), (2, 6, M32, 0), (3, 7, M32, 0)]),
+)
+
+
+def make_case(seed, bursts, snr_db=SNR_DB):
+    """Bursts of one case with their model results and true data."""
+    source = Source(seed)
+    made = []
+    for carrier, slot, mod, step in bursts:
+        tsc = source.choice(range(8))
+        itsc = source.choice([code for code in range(8) if code != tsc])
+        ci_db = source.uniform(CI_LOW_DB, CI_HIGH_DB)
+        burst, truth = make_burst(source, carrier, slot, mod, tsc, itsc, snr_db, ci_db, LEVEL,
+                                  RESET_IN_SHIFT + step, RESET_BM_SHIFT + step,
+                                  RESET_SO_SHIFT + step)
+        made.append((burst, truth, detect(burst)))
+    return made
+
+
+def symbol_errors(truth, result, span):
+    return sum(1 for n in span if result.decided[n][0] != truth.data[n])
+
+
+def error_rates(count, snr_db, seed=1000):
+    """Symbol error rate of each half over count random bursts per modulation, nothing written."""
+    for mod in (M16, M32):
+        made = make_case(seed + mod, [(0, 0, mod, 0)] * count, snr_db)
+        figures = []
+        for span in (LEFT_DATA, RIGHT_DATA):
+            errors = [symbol_errors(truth, result, span) for _, truth, result in made]
+            figures.append((sum(errors) / (count * len(span)), sum(1 for value in errors if value > 5)))
+        print("%sQAM bursts %d SNR %.1f dB  SER left %.4f right %.4f  "
+              "halves with over 5 errors left %d right %d" % (
+                  "32" if mod == M32 else "16", count, snr_db, figures[0][0], figures[1][0],
+                  figures[0][1], figures[1][1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vectors")
+    parser.add_argument("--out", default=CASES_DIRECTORY)
+    parser.add_argument("--ser", type=int, default=0, metavar="BURSTS",
+                        help="only print error rates over this many random bursts per modulation")
+    parser.add_argument("--snr", type=float, default=SNR_DB, help="SNR in dB for --ser")
+    arguments = parser.parse_args()
+
+    if arguments.ser:
+        error_rates(arguments.ser, arguments.snr)
+        return 0
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, seed, bursts in CASES:
+        made = make_case(seed, bursts)
+        with open(os.path.join(arguments.out, name + ".hex"), "w", newline="\n") as handle:
+            handle.write(case_text([(burst, result.words) for burst, _, result in made]))
+
+        # hard decisions against the true data
+        left = sum(symbol_errors(truth, result, LEFT_DATA) for _, truth, result in made)
+        right = sum(symbol_errors(truth, result, RIGHT_DATA) for _, truth, result in made)
+        count = len(made) * len(LEFT_DATA)
+        clipped = sum(1 for _, _, result in made for sample in result.samples
+                      for value in sample if abs(value) >= 2047)
+        print("%-9s bursts %d  SER left %.4f right %.4f all %.4f  clipped %d of %d" % (
+            name, len(made), left / count, right / count, (left + right) / (2 * count),
+            clipped, 296 * len(made)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,229 @@
+# Self-test of the reference model: python3 model/test_model.py
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import frame
+import make_vectors
+import timing
+import trellis
+from channel import Source, make_burst
+from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, detect, split_estimate
+from soft_output import soft_bytes, trace
+from symbols import (LEFT_DATA, MOD16, MOD32, RIGHT_DATA, index, interferer_known, label,
+                     label_bits, phase, point, sign_bit, subset, valid_indices, wanted_known)
+from vectors import case_text, read_case
+
+
+def distance(first, second):
+    return (first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2
+
+
+def test_constellations():
+    assert len(valid_indices(MOD16)) == 16
+    assert len(valid_indices(MOD32)) == 32
+    for mod in (MOD16, MOD32):
+        points = [point(mod, u) for u in valid_indices(mod)]
+        assert len(set(points)) == len(points)
+        assert sorted(label(mod, u) for u in valid_indices(mod)) == list(range(len(points)))
+        for q in range(4):
+            assert sum(1 for u in valid_indices(mod) if subset(u) == q) == len(points) // 4
+
+
+def test_known_indices():
+    assert index(MOD16, 3, 3) == 3
+    assert index(MOD32, 3, 3) == 7
+    assert index(MOD16, -3, -3) == 24
+    assert index(MOD32, -3, -3) == 24
+    assert label(MOD32, index(MOD32, -3, -5)) == 0
+    assert label(MOD32, index(MOD32, 3, 5)) == 31
+    assert label(MOD16, index(MOD16, -3, -3)) == 0
+    assert label(MOD16, index(MOD16, 3, 3)) == 10
+    assert point(MOD32, 8 * 1 + 0) == (-3, -5)
+    assert point(MOD16, 8 * 2 + 1) == (3, -3)
+
+
+def test_partition():
+    for mod in (MOD16, MOD32):
+        indices = valid_indices(mod)
+        overall = min(distance(point(mod, u), point(mod, v)) for u in indices for v in indices if u != v)
+        inner = min(distance(point(mod, u), point(mod, v)) for u in indices for v in indices
+                    if u != v and subset(u) == subset(v))
+        assert overall == 4
+        assert inner == 16
+
+
+def test_gray_labels():
+    for u in valid_indices(MOD16):
+        for v in valid_indices(MOD16):
+            if distance(point(MOD16, u), point(MOD16, v)) == 4:
+                assert bin(label(MOD16, u) ^ label(MOD16, v)).count("1") == 1
+
+
+def test_known_symbols():
+    known = wanted_known(MOD32, 0)
+    assert [known[n] for n in (0, 1, 2, 145, 146, 147)] == [7] * 6
+    assert known[61] == 7 and known[63] == 24
+    assert known[-1] == 7
+    assert wanted_known(MOD16, 0)[-1] == 3
+    signs = interferer_known(0)
+    assert 61 not in signs
+    assert signs[62] == 1 and signs[63] == -1
+
+
+def test_soft_bytes_and_frame():
+    u = index(MOD32, 3, 5)
+    assert soft_bytes(MOD32, u, 255, 2) == [0xBF] * 5
+    assert soft_bytes(MOD16, index(MOD16, -3, -1), 9, 2) == [0x02, 0x02, 0x02, 0x82]
+    assert frame.pack([1, 2, 3, 4, 5]) == [0x04030201, 0x05]
+    assert frame.header(3, 7, 1) == 0x3F
+    assert frame.header(3, 7, 1, 1) == 0x7F
+
+
+def test_interferer_phase():
+    assert [phase(MOD16, n) for n in range(9)] == [0, 2, 4, 6, 8, 10, 12, 14, 0]
+    assert [phase(MOD32, n) for n in range(4)] == [0, 6, 12, 2]
+
+
+def test_half_geometry():
+    for half, first in ((trellis.LEFT, 3), (trellis.RIGHT, 87)):
+        assert [trellis.decided_n(half, t) for t in (0, 57, 60)] == [first, first + 57, first + 60]
+    for mod in (MOD16, MOD32):
+        tail = index(mod, 3, 3)
+        assert trellis.initial_survivor(trellis.LEFT, mod, 4, 1) == ([tail] * 4, [0, 0])
+        wanted = wanted_known(mod, 4)
+        interferer = interferer_known(1)
+        assert trellis.initial_survivor(trellis.RIGHT, mod, 4, 1) == (
+            [wanted[86], wanted[85], wanted[84], wanted[83]],
+            [sign_bit(interferer[86]), sign_bit(interferer[85])])
+        assert trellis.final_state(trellis.RIGHT, mod, 4, 1) == 0
+
+    # s[63] is -3 - 3j for code 0 and 3 + 3j for code 4, beta[63] is -1 for code 0 and +1 for code 4
+    assert trellis.final_state(trellis.LEFT, MOD32, 0, 0) == 7
+    assert trellis.final_state(trellis.LEFT, MOD16, 4, 4) == 0
+    assert trellis.final_state(trellis.LEFT, MOD16, 0, 4) == 6
+    assert trellis.final_state(trellis.LEFT, MOD32, 4, 0) == 1
+
+
+def test_estimate_forms():
+    taps = [(k, -k) for k in range(8)]
+    assert split_estimate((taps, False)) == (taps, False)
+    assert split_estimate((taps, True)) == (taps, True)
+    assert split_estimate(taps) == (taps, False)
+
+
+def test_noiseless_bursts():
+    source = Source(3)
+    for mod in (MOD16, MOD32):
+        for ci_db in (200.0, 8.0):
+            burst, truth = make_burst(source, 1, 2, mod, 5, 6, 200.0, ci_db, 600.0)
+            result = detect(burst)
+            for n in list(LEFT_DATA) + list(RIGHT_DATA):
+                assert result.decided[n][0] == truth.data[n], (mod, ci_db, n)
+            assert len(result.words) == (146 if mod == MOD32 else 117)
+            reliable = sum(1 for word in result.words[1:] for j in range(4) if (word >> (8 * j)) & 0x3F)
+            assert reliable > 0
+            assert label_bits(mod) * 116 == 4 * (len(result.words) - 1)
+
+
+def test_traceback_ends_on_known_symbols():
+    source = Source(5)
+    for mod in (MOD16, MOD32):
+        burst, truth = make_burst(source, 0, 0, mod, 0, 2, 200.0, 8.0, 600.0)
+        result = detect(burst)
+        for half, steps in ((trellis.LEFT, result.left), (trellis.RIGHT, result.right)):
+            path = trace(steps, result.final_states[half])
+            for t in (58, 59, 60):
+                assert path[t][0] == truth.symbols[steps[t].n], (mod, half, t)
+
+
+def test_left_start_includes_symbol_before_burst():
+    # With no noise and no interferer, the true state of the first left step sees almost no
+    # error, which holds only if x[3] carries h_4 s[-1] with s[-1] the tail symbol.
+    source = Source(9)
+    for mod in (MOD16, MOD32):
+        for _ in range(4):
+            burst, truth = make_burst(source, 0, 0, mod, 3, 5, 200.0, 200.0, 600.0)
+            step = detect(burst).left[0]
+            q = subset(truth.symbols[3])
+            assert min(step.best[2 * q], step.best[2 * q + 1]) <= 4, (mod, step.best)
+
+
+def test_error_rates():
+    # At the vectors' own SNR and C/I each half stays below 2% symbol errors over 10 bursts.
+    for mod in (MOD16, MOD32):
+        made = make_vectors.make_case(2000 + mod, [(0, 0, mod, 0)] * 10)
+        for span in (LEFT_DATA, RIGHT_DATA):
+            errors = sum(make_vectors.symbol_errors(truth, result, span) for _, truth, result in made)
+            assert errors <= 2 * 10 * len(span) // 100, (mod, span[0], errors)
+
+
+def test_vector_scaling():
+    entries = read_case(os.path.join(make_vectors.CASES_DIRECTORY, "config.hex"))
+    reset = (RESET_IN_SHIFT, RESET_BM_SHIFT, RESET_SO_SHIFT)
+    assert reset == (8, 8, 2)
+    shifts = [(burst.in_shift, burst.bm_shift, burst.so_shift) for burst, _ in entries]
+    assert shifts == [reset, tuple(value + 1 for value in reset)]
+    for name in ("c16", "c32", "mixed", "workload"):
+        for burst, words in read_case(os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex")):
+            assert (burst.in_shift, burst.bm_shift, burst.so_shift) == reset, name
+            assert words[0] >> 7 == 0, name
+
+
+def test_vector_round_trip():
+    made = make_vectors.make_case(11, [(2, 5, MOD16, 0), (1, 3, MOD32, 1)])
+    text = case_text([(burst, result.words) for burst, _, result in made])
+    path = "/tmp/jdet_model_round_trip.hex"
+    with open(path, "w") as handle:
+        handle.write(text)
+    entries = read_case(path)
+    os.remove(path)
+    assert len(entries) == 2
+    for (burst, words), (original, _, result) in zip(entries, made):
+        assert burst == original
+        assert words == result.words
+        assert detect(burst).words == words
+
+
+def test_vectors_deterministic():
+    for name, seed, bursts in make_vectors.CASES:
+        first = make_vectors.make_case(seed, bursts)
+        second = make_vectors.make_case(seed, bursts)
+        text = case_text([(burst, result.words) for burst, _, result in first])
+        assert text == case_text([(burst, result.words) for burst, _, result in second])
+        committed = os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex")
+        with open(committed) as handle:
+            assert handle.read() == text, committed
+
+
+def test_schedule():
+    nominal = timing.schedule([MOD32] * 6, [k * 11540 for k in range(6)])
+    assert all(not record.late for record in nominal)
+    assert all(record.last - record.first == 220 for record in nominal)
+    bunched = timing.schedule([MOD16, MOD32, MOD16, MOD16, MOD32, MOD16])
+    assert all(not record.late for record in bunched)
+    assert timing.spacing(timing.schedule([MOD32] * 8)) < 11540
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    passed = 0
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print("FAIL %s: %r" % (name, error))
+        else:
+            passed += 1
+            print("ok   %s" % name)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

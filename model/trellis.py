@@ -1,0 +1,144 @@
+# Joint trellis of one half-burst: branch metrics, add-compare-select, survivors
+
+from fixed import sat, usat
+from symbols import interferer_known, members, phase, sign_bit, subset, wanted_known
+
+STEPS = 61
+STATES = 8
+LEFT = 0
+RIGHT = 1
+START_METRIC = 16384
+NO_SECOND = 65535
+FIRST_N = {LEFT: 3, RIGHT: 87}
+
+
+class Step:
+    """Decisions of one trellis step, with the values an RTL unit can be compared against."""
+
+    def __init__(self, t, n, sample):
+        self.t = t
+        self.n = n
+        self.sample = sample
+        self.metrics_in = []
+        self.base = []
+        self.pred = []
+        self.symbol = []
+        self.best = []
+        self.second = []
+        self.md = []
+        self.metrics_out = []
+
+    def survivor_word(self):
+        word = 0
+        for sigma in range(STATES):
+            word |= ((self.pred[sigma] << 5) | self.symbol[sigma]) << (8 * sigma)
+        return word
+
+    def md_word(self):
+        word = 0
+        for sigma in range(STATES):
+            word |= self.md[sigma] << (8 * sigma)
+        return word
+
+
+def decided_n(half, t):
+    return FIRST_N[half] + t
+
+
+def _known_state(symbols, signs):
+    return 2 * subset(symbols[0]) + signs[0]
+
+
+def initial_survivor(half, mod, tsc, itsc):
+    """Four newest wanted symbol indices and two newest interferer sign bits before step 0."""
+    wanted = wanted_known(mod, tsc)
+    interferer = interferer_known(itsc)
+    first = FIRST_N[half]
+    symbols = [wanted[first - k] for k in range(1, 5)]
+    signs = [sign_bit(interferer[first - k]) for k in range(1, 3)]
+    return symbols, signs
+
+
+def final_state(half, mod, tsc, itsc):
+    """State named by the known symbols at t = 60, where the traceback starts."""
+    n = decided_n(half, STEPS - 1)
+    return _known_state([wanted_known(mod, tsc)[n]], [sign_bit(interferer_known(itsc)[n])])
+
+
+def _signed(term, bit):
+    return (-term[0], -term[1]) if bit else term
+
+
+def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift):
+    """Runs the 61 steps of one half and returns its list of Step records."""
+    count = members(mod)
+    start_symbols, start_signs = initial_survivor(half, mod, tsc, itsc)
+    survivors = [(list(start_symbols), list(start_signs)) for _ in range(STATES)]
+    start_state = _known_state(start_symbols, start_signs)
+    metrics = [0 if sigma == start_state else START_METRIC for sigma in range(STATES)]
+
+    steps = []
+    for t in range(STEPS):
+        n = decided_n(half, t)
+        sample = x[n]
+        step = Step(t, n, sample)
+        step.metrics_in = list(metrics)
+
+        # base values per predecessor
+        for p in range(STATES):
+            symbols, signs = survivors[p]
+            re, im = sample
+            for k in range(1, 5):
+                term = wanted_tables[k][symbols[k - 1]]
+                re -= term[0]
+                im -= term[1]
+            for k in range(1, 3):
+                term = _signed(interferer_tables[k][phase(mod, n - k)], signs[k - 1])
+                re -= term[0]
+                im -= term[1]
+            step.base.append((sat(re, 16), sat(im, 16)))
+
+        # candidates per next state
+        new_term = interferer_tables[0][phase(mod, n)]
+        for sigma in range(STATES):
+            q = sigma >> 1
+            b = sigma & 1
+            interferer_term = _signed(new_term, b)
+            best = second = 0
+            best_index = 0
+            for p in range(STATES):
+                base_re, base_im = step.base[p]
+                for m in range(count):
+                    c = p * count + m
+                    term = wanted_tables[0][8 * q + m]
+                    e_re = sat(base_re - term[0] - interferer_term[0], 13)
+                    e_im = sat(base_im - term[1] - interferer_term[1], 13)
+                    bm = usat((e_re * e_re + e_im * e_im) >> bm_shift, 12)
+                    metric = usat(metrics[p] + bm, 16)
+                    if c == 0:
+                        best = metric
+                        best_index = 0
+                        second = NO_SECOND
+                    elif metric < best:
+                        second = best
+                        best = metric
+                        best_index = c
+                    elif metric < second:
+                        second = metric
+            step.pred.append(best_index // count)
+            step.symbol.append(8 * q + best_index % count)
+            step.best.append(best)
+            step.second.append(second)
+            step.md.append(min(255, second - best))
+
+        # survivor update and normalisation
+        new_survivors = []
+        for sigma in range(STATES):
+            symbols, signs = survivors[step.pred[sigma]]
+            new_survivors.append(([step.symbol[sigma]] + symbols[:3], [sigma & 1, signs[0]]))
+        survivors = new_survivors
+        low = min(step.best)
+        metrics = [value - low for value in step.best]
+        step.metrics_out = list(metrics)
+        steps.append(step)
+    return steps
