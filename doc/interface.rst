@@ -55,8 +55,8 @@ samples for any number of cycles.
 The block takes two samples in three cycles at most, because two 48-bit
 samples fill three words of the burst buffer. Let f be the edge of the first
 sample's handshake. ``smp_ready`` is then low in the cycles that end with
-edges f + 3, f + 6, f + 9 and so on, until the burst ends, so a burst takes
-at least 222 cycles.
+edges f + 3, f + 6, f + 9 and so on, until the burst ends, so the 148th
+sample is taken at edge f + 220 at the earliest.
 
 ``smp_ready`` is also held low in these cases, and the offered sample waits:
 
@@ -70,14 +70,18 @@ at least 222 cycles.
   This keeps every release deadline, since the burst can then be processed
   at once. At the nominal spacing of 11,540 cycles it never holds the port.
 
+When the cause goes away (a buffer or descriptor is freed, the trellis
+finishes), ``smp_ready`` rises within 8 cycles.
+
 While ``rst_core_n`` holds the core in reset, ``smp_ready`` is low.
 
 Framing errors
 ~~~~~~~~~~~~~~
 
 A burst that breaks the framing is dropped and adds one to the DROPPED
-counter. Its samples are still taken at the normal rate and nothing of it
-reaches the result port.
+counter, and nothing of it reaches the result port. Up to the error its
+samples are taken at the rate of a good burst. Samples discarded after it
+are taken with ``smp_ready`` high in every cycle.
 
 ===================================== =========================================
 event                                 outcome
@@ -97,7 +101,7 @@ no burst is open                      samples counts once, at its ``smp_last``
 ===================================== =========================================
 
 A sample with both ``smp_first`` and ``smp_last`` is a burst with an early
-last. Discarded samples are taken with ``smp_ready`` high in every cycle.
+last.
 
 Result port
 -----------

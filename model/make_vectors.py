@@ -1,6 +1,7 @@
 # Writes the test vectors tests/cases/*.hex from seeded random bursts through the model
 
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -18,6 +19,8 @@ CI_HIGH_DB = 10.0
 LEVEL = 600.0
 
 # name, seed, bursts as (carrier, slot, mod, scaling step)
+# A scaling step of 1 repeats the previous burst's samples and header with every scaling one
+# higher, so the testbench can tell which configuration a frame was made with.
 M16 = 0
 M32 = MOD32
 CASES = (
@@ -25,7 +28,7 @@ CASES = (
     ("c32", 32, [(0, 2, M32, 0), (1, 5, M32, 0), (2, 7, M32, 0)]),
     ("mixed", 6, [(0, 0, M16, 0), (1, 0, M32, 0), (2, 0, M16, 0),
                   (3, 0, M16, 0), (0, 1, M32, 0), (1, 1, M16, 0)]),
-    ("config", 2, [(3, 3, M32, 0), (3, 4, M32, 1)]),
+    ("config", 2, [(3, 3, M32, 0), (3, 3, M32, 1)]),
     ("workload", 8, [(0, 0, M32, 0), (1, 1, M32, 0), (2, 2, M32, 0), (3, 3, M32, 0),
                      (0, 4, M32, 0), (1, 5, M32, 0), (2, 6, M32, 0), (3, 7, M32, 0)]),
 )
@@ -36,6 +39,12 @@ def make_case(seed, bursts, snr_db=SNR_DB):
     source = Source(seed)
     made = []
     for carrier, slot, mod, step in bursts:
+        if step and made:
+            burst, truth, _ = made[-1]
+            burst = dataclasses.replace(burst, in_shift=burst.in_shift + step, bm_shift=burst.bm_shift + step,
+                                        so_shift=burst.so_shift + step)
+            made.append((burst, truth, detect(burst)))
+            continue
         tsc = source.choice(range(8))
         itsc = source.choice([code for code in range(8) if code != tsc])
         ci_db = source.uniform(CI_LOW_DB, CI_HIGH_DB)

@@ -9,3 +9,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -1,0 +1,53 @@
+{
+  "top": "jdet",
+  "files": [
+    "rtl/jdet_sync.sv",
+    "rtl/jdet_reset_sync.sv",
+    "rtl/jdet_clock_gate.sv",
+    "rtl/jdet_sram.sv",
+    "rtl/jdet_intake.sv",
+    "rtl/jdet_estimator.sv",
+    "rtl/jdet_tables.sv",
+    "rtl/jdet_lane.sv",
+    "rtl/jdet_acs.sv",
+    "rtl/jdet_traceback.sv",
+    "rtl/jdet_output.sv",
+    "rtl/jdet_ctrl.sv",
+    "rtl/jdet_ahb.sv",
+    "rtl/jdet.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "hclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "jdet_tb",
+    "files": ["tb/jdet_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 6,
+    "plusargs": [
+      "+test=mod16",
+      "+test=mod32",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=bunched",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/jdet.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_burst_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
