@@ -18,18 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "hclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jdet_tb",
-    "files": ["tb/jdet_tb.sv"],
+    "files": [
+      "tb/jdet_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 6,
     "plusargs": [
       "+test=mod16",
@@ -45,9 +65,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/jdet.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,7 +41,8 @@ scan_in         in    8      scan chain inputs, chain 7 on hclk
 scan_out        out   8      scan chain outputs
 =============== ===== ====== ==================================================
 
-All outputs are driven by flops. ``smp_*`` and ``res_*`` belong to
+All outputs are driven by flops, except ``hresp``, which is tied to OKAY.
+``smp_*`` and ``res_*`` belong to
 ``clk_core``, the AHB ports and ``hresetn`` to ``hclk``.
 
 Sample port
@@ -81,7 +82,8 @@ Framing errors
 A burst that breaks the framing is dropped and adds one to the DROPPED
 counter, and nothing of it reaches the result port. Up to the error its
 samples are taken at the rate of a good burst. Samples discarded after it
-are taken with ``smp_ready`` high in every cycle.
+are taken under the rule for a first sample (a free burst buffer, a free
+descriptor and the detector enabled), because the next one may be a first.
 
 ===================================== =========================================
 event                                 outcome
@@ -119,7 +121,8 @@ cycles, for both modulations. Frames leave in the order of their bursts.
 
 - If the frame is not complete at its release cycle (the decoder held an
   earlier frame), it is sent as soon as it is complete, with the late bit set
-  in its header, and LATE rises by one.
+  in its header, and LATE rises by one. The late bit is set exactly when the
+  header is first offered after edge k + 11,000.
 - If ``res_ready`` is low at the release or during the frame, the words wait.
   LATE rises by one for that frame and the header's late bit is not changed.
 

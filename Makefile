@@ -1,0 +1,84 @@
+# JDET implementation flow
+
+include flow/common.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all tech synth ci-flow clean test model-test bench early
+
+all: synth
+
+# Technology set-up
+KIT_INPUTS := $(foreach corner,$(CORNERS),$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(corner).lib) \
+    $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(SRAM).lef \
+    $(KIT_LISTS)/drc_exclude.cells $(KIT_LISTS)/no_synth.cells
+
+tech: $(TECH_FILES)
+
+$(TECH_DIR)/tech.sha256: flow/tech/setup.tcl $(KIT_INPUTS) FORCE
+	$(call hash_inputs)
+
+$(TECH_FILES) &: $(TECH_DIR)/tech.sha256
+	tclsh flow/tech/setup.tcl > $(TECH_DIR)/setup.log
+
+# Synthesis
+# ABC maps for 10 ns at the slow corner, which leaves a fifth of the 12.5 ns period for
+# wires, clock uncertainty and derates.
+ABC_DELAY_PS ?= 10000
+ABC_LOAD_FF ?= 10
+CLOCK_GATE_MIN_FLOPS ?= 8
+export ABC_DELAY_PS ABC_LOAD_FF CLOCK_GATE_MIN_FLOPS
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SLOW_LIB := $(TECH_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(TECH_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SYNTH_NETLIST := $(RESULTS_DIR)/1_synth.v
+SYNTH_CHECK := $(REPORT_DIR)/1_synth_check.txt
+
+synth: $(SYNTH_NETLIST) $(SYNTH_CHECK)
+
+$(HASH_DIR)/synth.sha256: flow/synth/synth.tcl $(RTL_FILES) $(SLOW_LIB) $(TECH_SRAM) $(TECH_DIR)/synth.cells FORCE
+	$(call hash_inputs,ABC_DELAY_PS=$(ABC_DELAY_PS) ABC_LOAD_FF=$(ABC_LOAD_FF) CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS))
+
+$(SYNTH_NETLIST) $(RESULTS_DIR)/1_synth.stat $(RESULTS_DIR)/1_synth.hier &: $(HASH_DIR)/synth.sha256
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(YOSYS) -l $(LOG_DIR)/1_synth.log -c flow/synth/synth.tcl
+
+# Constraint check of the netlist in both modes and in the flow's variant
+# Each mode leaves its report in REPORT_DIR. The summary is written only when all pass.
+$(HASH_DIR)/synth_check.sha256: flow/synth/check.tcl flow/synth/cells.tcl $(SYNTH_NETLIST) $(SDC_FUNC) $(SDC_SHIFT) \
+    /opt/signoff/sdc.tcl $(SLOW_LIB) $(FAST_LIB) $(TECH_SRAM) FORCE
+	$(call hash_inputs)
+
+$(SYNTH_CHECK): $(HASH_DIR)/synth_check.sha256
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(STA) flow/synth/cells.tcl > $(LOG_DIR)/1_synth_cells.log
+	@rm -f $@.new
+	status=0; for mode in func shift flow; do \
+	    CHECK_MODE=$$mode $(STA) flow/synth/check.tcl > $(LOG_DIR)/1_synth_$$mode.log || status=1; \
+	    grep -h "^$$mode:" $(LOG_DIR)/1_synth_$$mode.log >> $@.new || status=1; \
+	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# Continuous integration: synthesis through global placement and chain stitching
+ci-flow: synth $(RESULTS_DIR)/3_2_stitch.odb
+
+# Checks of every landing
+PYTHON ?= python3
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+bench:
+	signoff run signoff/jdet.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: $(RESULTS_DIR)/3_2_stitch.odb
+	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_2_stitch.odb --out $(SIGNOFF_OUT)/early
+
+test: model-test bench ci-flow early check-floorplan check-floorplan-spoiled
+
+clean:
+	rm -rf $(RESULTS_DIR) $(TECH_DIR)
+
+# Floorplan, scan, power grid and placement
+-include flow/layout.mk

@@ -1,0 +1,84 @@
+# Floorplan, scan, power grid and placement, from the synthesized netlist
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_COMMON := flow/layout/load.tcl $(TECH_INPUTS) $(SDC_FLOW) /opt/signoff/sdc.tcl
+
+# $(1) script, $(2) stage
+run_stage = @echo "openroad $(1)"; mkdir -p $(LOG_DIR) $(REPORT_DIR); \
+  $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }; \
+  grep -h "^stage .* took" $(LOG_DIR)/$(2).log || true
+
+.PHONY: floorplan scan pdn gpl stitch place layout-ci layout-image check-floorplan check-floorplan-spoiled
+
+floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
+scan: $(RESULTS_DIR)/2_2_scan.odb
+pdn: $(RESULTS_DIR)/2_3_pdn.odb
+gpl: $(RESULTS_DIR)/3_1_gpl.odb
+stitch: $(RESULTS_DIR)/3_2_stitch.odb
+place: $(RESULTS_DIR)/3_3_dpl.odb
+layout-ci: place check-floorplan check-floorplan-spoiled
+
+# Stages
+$(HASH_DIR)/floorplan.sha256: flow/layout/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/1_synth.v FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha256
+	$(call run_stage,flow/layout/floorplan.tcl,2_1_floorplan)
+
+$(HASH_DIR)/scan.sha256: flow/layout/scan.tcl flow/layout/load.tcl $(RESULTS_DIR)/1_synth.hier \
+    $(RESULTS_DIR)/2_1_floorplan.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/2_2_scan.odb: $(HASH_DIR)/scan.sha256
+	$(call run_stage,flow/layout/scan.tcl,2_2_scan)
+
+$(HASH_DIR)/pdn.sha256: flow/layout/pdn.tcl flow/layout/load.tcl $(RESULTS_DIR)/2_2_scan.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/2_3_pdn.odb: $(HASH_DIR)/pdn.sha256
+	$(call run_stage,flow/layout/pdn.tcl,2_3_pdn)
+
+$(HASH_DIR)/gpl.sha256: flow/layout/gpl.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/2_3_pdn.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/3_1_gpl.odb: $(HASH_DIR)/gpl.sha256
+	$(call run_stage,flow/layout/gpl.tcl,3_1_gpl)
+
+$(HASH_DIR)/stitch.sha256: flow/layout/stitch.tcl flow/layout/load.tcl $(RESULTS_DIR)/3_1_gpl.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/3_2_stitch.odb: $(HASH_DIR)/stitch.sha256
+	$(call run_stage,flow/layout/stitch.tcl,3_2_stitch)
+
+$(HASH_DIR)/dpl.sha256: flow/layout/dpl.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/1_synth.hier \
+    $(RESULTS_DIR)/3_2_stitch.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/3_3_dpl.odb: $(HASH_DIR)/dpl.sha256
+	$(call run_stage,flow/layout/dpl.tcl,3_3_dpl)
+
+# Picture of the placed design
+layout-image: $(REPORT_DIR)/3_3_placed.png
+
+$(REPORT_DIR)/3_3_placed.png: $(RESULTS_DIR)/3_3_dpl.odb flow/layout/image.tcl flow/layout/image.py
+	$(call run_stage,flow/layout/image.tcl,3_3_image)
+	@echo "klayout flow/layout/image.py"
+	@klayout -zz -r flow/layout/image.py -rd def_file=$(RESULTS_DIR)/3_3_dpl.def -rd png_file=$@
+
+# Floorplan and scan targets, and spoiled copies that the check must reject
+check-floorplan: $(RESULTS_DIR)/3_3_dpl.odb
+	@echo "check_floorplan $(RESULTS_DIR)/3_3_dpl.odb"
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|^Error\|^check_floorplan" $(LOG_DIR)/check_floorplan.log; exit $$status
+
+check-floorplan-spoiled: $(RESULTS_DIR)/3_3_dpl.odb
+	@for spoil in macro pin; do \
+	  echo "check_floorplan on a copy with a spoiled $$spoil"; \
+	  SPOIL=$$spoil $(OPENROAD) flow/layout/spoil.tcl > $(LOG_DIR)/spoil_$$spoil.log 2>&1 || exit 1; \
+	  if CHECK_DB=$(RESULTS_DIR)/spoiled_$$spoil.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(LOG_DIR)/check_floorplan_$$spoil.log 2>&1; then \
+	    echo "check_floorplan passed a design with a spoiled $$spoil"; exit 1; \
+	  fi; \
+	  grep -h "^FAIL" $(LOG_DIR)/check_floorplan_$$spoil.log || \
+	    { echo "check_floorplan stopped without a failed target"; exit 1; }; \
+	done
