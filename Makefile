@@ -59,8 +59,8 @@ $(SYNTH_CHECK): $(HASH_DIR)/synth_check.sha256
 	    grep -h "^$$mode:" $(LOG_DIR)/1_synth_$$mode.log >> $@.new || status=1; \
 	done; cat $@.new; if [ $$status = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-# Continuous integration: synthesis through global placement and chain stitching
-ci-flow: synth $(RESULTS_DIR)/3_2_stitch.odb
+# Continuous integration: synthesis through placement
+ci-flow: synth $(RESULTS_DIR)/3_3_dpl.odb
 
 # Checks of every landing
 PYTHON ?= python3
@@ -72,8 +72,8 @@ model-test:
 bench:
 	signoff run signoff/jdet.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-early: $(RESULTS_DIR)/3_2_stitch.odb
-	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_2_stitch.odb --out $(SIGNOFF_OUT)/early
+early: $(RESULTS_DIR)/3_3_dpl.odb
+	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_3_dpl.odb --out $(SIGNOFF_OUT)/early
 
 test: model-test bench ci-flow early check-floorplan check-floorplan-spoiled
 

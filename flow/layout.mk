@@ -1,6 +1,8 @@
 # Floorplan, scan, power grid and placement, from the synthesized netlist
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+GPL_TIMING_DRIVEN ?= 1
+export GPL_TIMING_DRIVEN
 LAYOUT_COMMON := flow/layout/load.tcl $(TECH_INPUTS) $(SDC_FLOW) /opt/signoff/sdc.tcl
 
 # $(1) script, $(2) stage
@@ -39,7 +41,7 @@ $(RESULTS_DIR)/2_3_pdn.odb: $(HASH_DIR)/pdn.sha256
 	$(call run_stage,flow/layout/pdn.tcl,2_3_pdn)
 
 $(HASH_DIR)/gpl.sha256: flow/layout/gpl.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/2_3_pdn.odb FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN))
 
 $(RESULTS_DIR)/3_1_gpl.odb: $(HASH_DIR)/gpl.sha256
 	$(call run_stage,flow/layout/gpl.tcl,3_1_gpl)

@@ -33,6 +33,9 @@ set aspect 1.6
 set tap_distance 14
 set tap_share [expr {$site_width / 27.6}]
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+
+# The margins, 22 sites and 4 rows, keep the rows on the track grid and leave room to reach the
+# pins. The grid needs no ring.
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_height [expr {(2.0 * $margin_x + 2.0 * $aspect * $margin_y
@@ -45,7 +48,8 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 puts "outline: standard cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 puts "outline: taps take [format %.2f [expr {100.0 * $tap_share}]]% of the rows"
 puts "outline: core = (cells + macros x (1 - taps)) / (utilization - taps) = [format %.0f $core_area] um2"
-puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, margins $margin_x and $margin_y um"
+puts "outline: die 1.6 H by H, with (1.6 H - 2 x margin_x) (H - 2 x margin_y) = core, on the site grid"
+puts [format "outline: core %.2f x %.2f um, margins %.2f and %.2f um" $core_width $core_height $margin_x $margin_y]
 puts "outline: die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
 
 initialize_floorplan -site unithd \
@@ -105,7 +109,7 @@ set south_top [expr {ceil(($margin_y + $edge_gap + $macro_height - 0.8) / 6.9) *
 set south_y [expr {$south_top - $macro_height}]
 set north_gap [expr {$core_top - $north_top}]
 set south_gap [expr {$south_y - $margin_y}]
-puts "macros: west end $west_end um, edge gaps north [format %.2f $north_gap] south [format %.2f $south_gap] um"
+puts [format "macros: west end %.2f um, edge gaps north %.2f and south %.2f um" $west_end $north_gap $south_gap]
 puts "macros: centre band [format %.1f [expr {$north_y - $south_top}]] um high"
 
 foreach row [list $north $south] y [list $north_y $south_y] orient {R0 MX} {

@@ -14,6 +14,9 @@ set utilization 0.45
 set density [expr {$utilization + 0.05}]
 puts "placement density $density"
 
-global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
+# Timing-driven placement resizes and rebuffers the worst paths as it goes. That takes most of
+# the stage's run time, so a quick run may switch it off with GPL_TIMING_DRIVEN=0.
+set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement -density $density {*}$timing_driven -pad_left 1 -pad_right 1
 
 write_stage 3_1_gpl

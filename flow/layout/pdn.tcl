@@ -15,10 +15,10 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Standard cell grid
 # The chip grid feeds the block only at the west and east ends of its met5 straps, so the drop
 # is set by one strap of each net carrying its band of the die over half the die width. With
-# 83 mA (150 mW at 1.8 V, the SRAMs' 42 mW included) spread over 2,585 x 1,616 um, a met5 strap
-# of 3.2 um every 54.4 um (28.5 mohm/sq) drops J * pitch * Rs / width * L^2 / 8 = 8 mV, 0.45% of
-# the supply, against the 3% limit. The met4 straps add under 0.1 mV over their 54.4 um span
-# and the met1 rails under 0.1 mV between straps, so the margin covers denser logic and vias.
+# 83 mA (150 mW at 1.8 V, the SRAMs' 42 mW included) spread over the 2.7 x 1.7 mm die, a met5
+# strap of 3.2 um every 54.4 um (28.5 mohm/sq) drops J * pitch * Rs / width * L^2 / 8 = 8 mV,
+# 0.45% of the supply, against the 3% limit. The met4 straps add under 0.1 mV over their 54.4 um
+# span and the met1 rails under 0.1 mV between straps, so the margin covers denser logic and vias.
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.4 -offset 13.6

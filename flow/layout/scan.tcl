@@ -72,11 +72,32 @@ foreach inst [$block getInsts] {
 }
 remove_unused_ties
 
+# Scan enable buffers
+# scan_en reaches every scan flop and clock gate, over 10,000 pins. A first level of buffers, one
+# for every 64 loads taken in name order and so mostly within one unit, lets placement pull each
+# buffer to its group. Repair then never grows one long chain of buffers across the die.
+set loads [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
+  [lsearch -all -inline -not [$scan_en getITerms] "NULL"]]
+set buffer_master [$db findMaster ${library}buf_4]
+set buffers 0
+for {set first 0} {$first < [llength $loads]} {incr first 64} {
+  incr buffers
+  set net [odb::dbNet_create $block scan_en_$buffers]
+  set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$buffers]
+  [$buffer findITerm A] connect $scan_en
+  [$buffer findITerm X] connect $net
+  foreach iterm [lrange $loads $first [expr {$first + 63}]] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 set report [open $reports/2_2_scan.rpt w]
 dict for {swap count} $replaced {
   puts $report "replaced $count $swap"
 }
 puts $report "clock gates moved to scan_en: $gates"
+puts $report "scan_en buffers: $buffers for [llength $loads] loads"
 puts $report "synchronizer flops kept out of scan: [llength $kept]"
 foreach name [lsort $kept] {
   puts $report "  $name"
