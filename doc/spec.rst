@@ -138,8 +138,10 @@ c_m = round(16384 cos(pi m / 8)) and s_m = round(16384 sin(pi m / 8))::
     C_k[m] = sat_14((g_k * (c_m + j s_m) + 2^17) >> 18)
 
 The sixteen values c_m are 16384, 15137, 11585, 6270, 0 and their
-negatives and mirrors. The tables are loaded once per burst and held in
-flops.
+negatives and mirrors. The table T_0 and the interferer terms are loaded once per burst and held
+in flops. The older-tap terms T_1..T_4 are computed when the base values
+need them, by the multiplier that loads the tables, so the taps stay
+unchanged from the table load to the end of the trellis.
 
 Joint trellis
 -------------
@@ -282,22 +284,27 @@ over fewer than 64 / ceil(LANES / 8) cycles without whole groups.
 Cycle budget
 ~~~~~~~~~~~~
 
-For a 32QAM burst at ``LANES`` = 8, counted from the last sample's handshake:
+For a 32QAM burst at ``LANES`` = 8, counted from the last sample's handshake.
+The bound is what each unit is built to, and the measured figure comes from
+the unit testbenches and the top-level testbench (``test=mod32``).
 
-============================================ ========
-step                                         cycles
-============================================ ========
-channel estimation                           1,000
-hypothesis tables                            250
-trellis, 2 x 61 x 64, with pipeline fill     7,870
-traceback and soft output                    300
-total                                        9,420
-headroom to the 11,000-cycle release         1,580
-============================================ ========
+============================================ ======== ==========
+step                                         bound    measured
+============================================ ======== ==========
+channel estimation                           1,000    724
+hypothesis tables                            250      149
+trellis, 2 x 61 x 64 plus pipeline fill      7,870    7,832
+traceback and soft output                    300      243
+sequencing between the steps                 n/a      10
+total (PROC register)                        9,420    8,958
+headroom to the 11,000-cycle release         1,580    2,042
+============================================ ======== ==========
 
-The figures are upper bounds that the units are built to. The PROC
-register reports the real figure of each burst. A pipeline bubble at every
-step would cost 122 cycles a cycle of bubble.
+A 16QAM burst takes 3,928 cycles in the trellis and 128 in traceback. A
+pipeline bubble at every step would cost 122 cycles for each cycle of bubble.
+With each burst offered as early as the port allows, 32QAM bursts are
+accepted every 8,715 cycles on average (``test=workload``), well inside the
+11,540 cycles at which the four carriers deliver them.
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
@@ -423,3 +430,88 @@ The taps in Q4 are::
 The first line is (1 - j) z[k] / 24 and the second undoes the derotation of
 the interferer taps. Against a floating-point least-squares solution of the
 same scaled samples, the taps differ by at most about one Q4 step.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle sized at the floorplan for 45% utilization,
+counting standard cells, taps and macros over the core. The floorplan script
+reads the cell area from the synthesized netlist, so the outline follows the
+design until RTL freeze. From the trial netlist (run ``trial-placement`` in
+runs/):
+
+========================================== ================
+quantity                                   value
+========================================== ================
+standard cells after synthesis             585,288 um2
+SRAM macros, 7 x 190,713 um2               1,334,988 um2
+taps (share of the row area)               1.67%
+core = (cells + macros x (1 - taps)) /     4,382,950 um2
+(0.45 - taps)
+core                                       2,654.66 x 1,651.04 um
+die, with 10.12 and 10.88 um margins       2,674.90 x 1,672.80 um
+utilization at floorplan                   44.87%
+========================================== ================
+
+The plan assumed 38,000 cells of 14 um2. The trial netlist has 56,542 cells
+(0.59 mm2), so the die came out 3% larger than the plan's 2,600 x 1,625 um.
+The estimator (16,698 cells, two multipliers and the 8 x 8 factorisation in
+flops) and the hypothesis tables (8,620) are the two units above their
+share. ``LANES`` stays at 8, which is nearer the
+plan's cell count than 12 could be.
+
+Data flows from west to east. Four SRAMs form a north row (``u_bb0``,
+``u_sv0``, ``u_md0``, ``u_ob``, orientation R0) and three a south row
+(``u_bb1``, ``u_sv1``, ``u_md1``, MX), so the port-0 pins on each macro's long
+edge face the centre band. The macros stand about 26 um inside the core edge,
+with a hard placement blockage in the gap so that their edge-facing supply
+pins stay reachable, and 80 um apart, which leaves a channel on the west
+side of each for the address pins. The first column starts 118 um from the
+core's west edge (the plan's 100 um scaled with the core width). Each
+macro's top edge is put 0.8 um above a multiple of 6.9 um, the placement that
+routed cleanly in earlier sky130 blocks with these macros.
+
+=========== ================ ======= =========================================
+instance    origin (um)      orient  use
+=========== ================ ======= =========================================
+``u_bb0``   127.88, 1238.60  R0      burst buffer 0
+``u_sv0``   687.66, 1238.60  R0      survivor bank, states 0 to 3
+``u_md0``   1247.44, 1238.60 R0      metric differences, states 0 to 3
+``u_ob``    1807.22, 1238.60 R0      output buffer
+``u_bb1``   127.88, 38.00    MX      burst buffer 1
+``u_sv1``   687.66, 38.00    MX      survivor bank, states 4 to 7
+``u_md1``   1247.44, 38.00   MX      metric differences, states 4 to 7
+=========== ================ ======= =========================================
+
+The centre band between the rows is about 800 um high and holds the logic in
+data-flow order: the intake at the west pins, then the estimator and tables,
+the lanes and ACS, the traceback between the survivor and metric-difference
+pairs, and the output stage at the east pins. The AHB slave and its
+crossings sit in the south-east corner under the south pins. Soft placement
+blockages keep the channel mouths clear.
+
+Pins are placed by side: ``clk_core``, ``rst_core_n`` and ``smp_*`` on the west
+edge (met3), ``res_*`` on the east edge (met3), and ``hclk``, ``hresetn``, the
+AHB bus and the test and scan pins on the south edge (met2).
+
+Power grid
+~~~~~~~~~~
+
+Signals route on met1 to met4. The grid has met1 rails under the rows, met4
+straps of 1.6 um and met5 straps of 3.2 um, each every 54.4 um. The met5
+straps cross the SRAMs and join their met4 rings (``vccd1``, ``vssd1``). The
+supplies ``VDD`` and ``VSS`` come out as met5 pins on the west and east die
+edges, where the chip grid meets the block. At an assumed 150 mW for the
+block, with each SRAM drawing 6 mW, the estimate of static drop is 8 mV
+(0.45%) per rail against the limit of 3%. The figure at sign-off comes from
+the routed design and the workload's power.
+
+Scan
+~~~~
+
+Every flop but the synchronizers' is replaced by its scan twin after the
+floorplan, and the chains are stitched by location after global placement.
+In the trial placement chains 0 to 6 hold the ``clk_core`` flops, 1,363 or
+1,364 each, and chain 7 the 82 ``hclk`` flops. ``scan_en`` reaches about 9,800
+pins, so the scan stage gives it a first level of buffers (one per 64 loads)
+before placement.

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ss_100C_1v60 with
+the flow's constraints (functional SDC, test pins free), with ideal clocks
+before the clock tree. Slack and TNS are in ns. Area is the utilization at
+the floorplan, counting cells, taps and macros over the core.
+
+================= ============ ======== ======= ======== ========== ===== ==================
+run               stage        WNS      TNS     hold     overflow   DRC   area
+================= ============ ======== ======= ======== ========== ===== ==================
+first-synthesis   synthesis    -0.106   n/a     n/a      n/a        n/a   61,750 cells
+gpl-plain         placement    -2.99    n/a     n/a      n/a        n/a   44.9%
+trial-placement   placement    0.000    0.000   -0.477   n/a        n/a   44.87%, 56,542 cells
+================= ============ ======== ======= ======== ========== ===== ==================
+
+``first-synthesis`` excludes the unbuffered reset net, which reads -15.4 ns
+before placement buffers it. Hold before the clock tree is not a result and
+is listed only to show what hold repair faces.
