@@ -70,7 +70,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 bench:
-	signoff run signoff/jdet.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/jdet.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
 early: $(RESULTS_DIR)/3_3_dpl.odb
 	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_3_dpl.odb --out $(SIGNOFF_OUT)/early

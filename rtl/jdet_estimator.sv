@@ -1085,11 +1085,16 @@ module jdet_estimator (
     if (write_pivot) begin
       pivot[total_result.index[2:0]] <= result[18:0];
     end
-    if (write_tap) begin
-      if (total_result.part) begin
-        taps[32 * total_result.index[2:0] + 16 +: 16] <= result[15:0];
-      end else begin
-        taps[32 * total_result.index[2:0] +: 16] <= result[15:0];
+    // Taps are written through a decoded index with constant part-selects. A variable part-select
+    // here becomes a shift that Yosys writes out as a select at a negative offset, which Verilator
+    // reads as zero, so the Yosys copy of the design would simulate wrong.
+    for (int k = 0; k < 8; k++) begin
+      if (write_tap && total_result.index[2:0] == 3'(k)) begin
+        if (total_result.part) begin
+          taps[32 * k + 16 +: 16] <= result[15:0];
+        end else begin
+          taps[32 * k +: 16] <= result[15:0];
+        end
       end
     end
   end
