@@ -515,3 +515,36 @@ In the trial placement chains 0 to 6 hold the ``clk_core`` flops, 1,363 or
 1,364 each, and chain 7 the 82 ``hclk`` flops. ``scan_en`` reaches about 9,800
 pins, so the scan stage gives it a first level of buffers (one per 64 loads)
 before placement.
+
+Verification
+------------
+
+The reference model under ``model/`` writes the vectors in tests/cases, and
+the top-level testbench (tb/jdet_tb.sv) checks every frame word against
+them, together with the port and register rules of the interface document.
+Its nine runs are ``mod16``, ``mod32``, ``framing``, ``backpressure``,
+``bunched``, ``config``, ``reset_core``, ``reset_ahb`` and ``workload``.
+Together they take about 6 s of simulation and reach 98.8% of the RTL's
+lines and 96.5% of its branches.
+
+The mutant draw of sign-off catches 28 of 30 general mutants and 16 of 20
+in control logic. The survivors cannot change an output from a reachable
+state:
+
+- the estimator's clip test with bit 5 of the shifted sample inverted (the
+  limit -2048 sits on a 64-value boundary, and an exhaustive check of all
+  2^24 inputs found no difference);
+- bit 15 of the ACS best metric stuck at 0 (a candidate metric is at most
+  16,384 + 4,095);
+- the tables' ``load`` ignored while ``loaded`` is raised (``jdet_ctrl`` never
+  sends a load in that cycle);
+- the tables' ``sin_bits`` and the ACS ``running`` flag without reset (every
+  load sets the first, and the second only opens clock gates);
+- one propagate bit of the ACS second-best compare stuck at 1 (it matters
+  only for second-best metrics that the trellis cannot produce).
+
+The mutant harness simulates Yosys's word-level copy of the RTL in
+Verilator. A variable part-select on the left of an assignment comes out of
+Yosys as a select at a negative offset, which Verilator 5.046 reads as zero.
+The RTL therefore writes such targets through decoded constant
+part-selects. The synthesized netlist is not affected.

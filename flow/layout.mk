@@ -10,7 +10,7 @@ run_stage = @echo "openroad $(1)"; mkdir -p $(LOG_DIR) $(REPORT_DIR); \
   $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }; \
   grep -h "^stage .* took" $(LOG_DIR)/$(2).log || true
 
-.PHONY: floorplan scan pdn gpl stitch place layout-ci layout-image check-floorplan check-floorplan-spoiled
+.PHONY: floorplan scan pdn gpl stitch place cts grt layout-ci layout-image congestion-image clock-tt check-floorplan check-floorplan-spoiled
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 scan: $(RESULTS_DIR)/2_2_scan.odb
@@ -18,6 +18,8 @@ pdn: $(RESULTS_DIR)/2_3_pdn.odb
 gpl: $(RESULTS_DIR)/3_1_gpl.odb
 stitch: $(RESULTS_DIR)/3_2_stitch.odb
 place: $(RESULTS_DIR)/3_3_dpl.odb
+cts: $(RESULTS_DIR)/4_1_cts.odb
+grt: $(RESULTS_DIR)/5_1_grt.odb
 layout-ci: place check-floorplan check-floorplan-spoiled
 
 # Stages
@@ -58,6 +60,36 @@ $(HASH_DIR)/dpl.sha256: flow/layout/dpl.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/1_sy
 
 $(RESULTS_DIR)/3_3_dpl.odb: $(HASH_DIR)/dpl.sha256
 	$(call run_stage,flow/layout/dpl.tcl,3_3_dpl)
+
+# Clock tree and global route
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/layout/tree.tcl flow/margins.tcl
+
+$(HASH_DIR)/cts.sha256: flow/layout/cts.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/3_3_dpl.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha256
+	$(call run_stage,flow/layout/cts.tcl,4_1_cts)
+
+$(HASH_DIR)/grt.sha256: flow/layout/grt.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/4_1_cts.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha256
+	$(call run_stage,flow/layout/grt.tcl,5_1_grt)
+
+# Clock-pin slew of the tree at the typical corner
+clock-tt: $(REPORT_DIR)/4_1_clock_tt.rpt
+
+$(REPORT_DIR)/4_1_clock_tt.rpt: $(RESULTS_DIR)/4_1_cts.odb flow/layout/clock_tt.tcl $(LAYOUT_COMMON)
+	$(call run_stage,flow/layout/clock_tt.tcl,4_1_clock_tt)
+	@cat $@
+
+# Picture of the global route's congestion
+congestion-image: $(REPORT_DIR)/5_1_congestion.png
+
+$(REPORT_DIR)/5_1_congestion.png: $(RESULTS_DIR)/5_1_grt.odb flow/layout/congestion.tcl flow/layout/tree.tcl
+	@echo "openroad -gui flow/layout/congestion.tcl"
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui flow/layout/congestion.tcl \
+	  > $(LOG_DIR)/5_1_congestion.log 2>&1 || { tail -n 20 $(LOG_DIR)/5_1_congestion.log; exit 1; }
 
 # Picture of the placed design
 layout-image: $(REPORT_DIR)/3_3_placed.png

@@ -12,8 +12,12 @@ run               stage        WNS      TNS     hold     overflow   DRC   area
 first-synthesis   synthesis    -0.106   n/a     n/a      n/a        n/a   61,750 cells
 gpl-plain         placement    -2.99    n/a     n/a      n/a        n/a   44.9%
 trial-placement   placement    0.000    0.000   -0.477   n/a        n/a   44.87%, 56,542 cells
+tree-trial-1      clock tree   -5.97    -630    -0.76    n/a        n/a   n/a
+route-trial-4     clock tree   +0.445   0.000   +0.045   n/a        n/a   47.6%, 59,310 cells
+route-trial-4     global route +0.107   0.000   +0.044   0          n/a   48.1%, 62,748 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
-``first-synthesis`` excludes the unbuffered reset net, which reads -15.4 ns
+From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95,
+after repair, with propagated clocks. ``first-synthesis`` excludes the unbuffered reset net, which reads -15.4 ns
 before placement buffers it. Hold before the clock tree is not a result and
 is listed only to show what hold repair faces.

@@ -1,0 +1,349 @@
+# Clock tree, timing repair after the tree, and detailed placement
+source flow/layout/load.tcl
+source flow/layout/tree.tcl
+source flow/margins.tcl
+
+read_db $build/3_3_dpl.odb
+source flow/tech/tech.tcl
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set report $reports/4_1_cts.rpt
+file delete $report
+
+# Clock port buffers
+# Every input is driven by a buf_2 outside the block, clocks too, which took 2 ns at ss to
+# reach a root buffer in the middle of the die. A clkbuf_16 at each clock pin drives the long
+# wire instead. The tree builder skips a net that a buffer of its own kind drives, unless the
+# buffer came with the netlist, so it is marked so.
+use_cells clock
+foreach port {clk_core hclk} {
+  set box [[lindex [[find_port $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [um 10]), [$core xMax] - [um 10])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [um 10]), [$core yMax] - [um 10])}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port -location [list [dbu $x] [dbu $y]] \
+    -buffer_name clkbuf_port_$port -net_name ${port}_buffered
+  foreach iterm [[[find_port $port] getNet] getITerms] {
+    [$iterm getInst] setSourceType NETLIST
+  }
+}
+
+# Clock gate size
+# The wrapper and synthesis give every gate the smallest sdlclkp. A gate of a whole unit then
+# drove the root of its own tree with a slew near 1 ns at ss, over the 0.6 ns limit. Every gate
+# is made sdlclkp_4 before the tree is built, which also shortens each gated branch.
+set resized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    incr resized
+  }
+}
+puts "clock gates made sdlclkp_4: $resized"
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers that feed and capture them. We take their clock pins off before the tree and hang
+# each on the register tree afterwards.
+set sram_roots [dict create]
+set sram_shifted [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk0]
+    dict set sram_roots $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# Clock tree
+# The sign-off limit on clock-pin slew is 150 ps at the typical corner, about 0.27 ns at ss,
+# so the buffers are characterized for 0.25 ns rather than the SDC's 0.6 ns. Non-default
+# rules stay off: with them, repair after the tree stopped in the router on this kit. Dummy
+# loads stay off too, since they are inverters outside the clock list. The tree builder stops
+# unless the resizer has plain buffers, so the repair list is free as well, and the tree is
+# checked for them below.
+use_cells clock repair
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+configure_cts_characterization -max_slew 0.25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+report_cts -out_file $reports/4_1_cts_tree.rpt
+
+# SRAM clock pins on the register tree
+# A leaf is a net of the tree that reaches register clock pins and no further buffer. Clock
+# gates end the search, so an SRAM stays on the branch of its own clock net.
+proc clock_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set leaf 0
+      set branch 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__clkbuf_} $master]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+            set branch 1
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {dlclkp} $master]} {
+          set leaf 1
+        }
+      }
+      if {$leaf && !$branch && $net ne $root} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Every buffer of the tree must come from the clock list, beside the design's own clock gates
+proc tree_buffers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+              && ([[$iterm getMTerm] getName] ne "CLK" || [regexp {dlclkp} [[$inst getMaster] getName]])} {
+            lappend found $inst
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set channel [open $::env(TECH_DIR)/clock.cells]
+set clock_cells [split [read $channel] "\n"]
+close $channel
+set foreign 0
+foreach root {clk_core hclk} {
+  set tree [tree_buffers [$block findNet $root]]
+  puts "clock tree of $root: [llength $tree] buffers"
+  foreach inst $tree {
+    set master [[$inst getMaster] getName]
+    if {$master ni $clock_cells && ![regexp {__sdlclkp_} $master]} {
+      puts "clock tree of $root holds [$inst getName] ($master)"
+      incr foreign
+    }
+  }
+}
+if {$foreign > 0} {
+  error "$foreign cells of the clock trees are outside the clock list"
+}
+
+# Delay of the ungated registers
+# The tree builder delays the registers that hang on the clock nets themselves until they meet
+# the latest gated branch, which put them and the SRAMs about 1.2 ns after the mean of all
+# registers at ss. We take buffers out of the delay chain at the head of their tree until
+# they lie 0.2 ns ahead of the mean, so that they and the SRAMs hung beside them keep inside
+# the port skew limit. A chain buffer (clkbuf_16 with one load) takes 0.24 ns at ss.
+proc ungated_registers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__clkbuf_} $master]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {dlclkp} $master]} {
+          lappend found "[$inst getName]/CLK"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc delay_chain {root} {
+  set chain {}
+  set net $root
+  while {1} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match delaybuf* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getITerms]] == 2} {
+          lappend chain $inst
+          set next $output
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return $chain
+    }
+    set net $next
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+read_tree_constraints
+estimate_parasitics -placement
+dict for {inst root} $sram_roots {
+  if {[dict exists $sram_shifted $root]} {
+    continue
+  }
+  dict set sram_shifted $root 1
+  set clock [clock_port $root]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means ss_100C_1v60]
+  set times {}
+  dict for {pin arrival} $pins {
+    dict set times [get_full_name $pin] [dict get $arrival ss_100C_1v60]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [ungated_registers $root] {
+    if {[dict exists $times $pin]} {
+      set sum [expr {$sum + [dict get $times $pin]}]
+      incr count
+    }
+  }
+  set chain [delay_chain $root]
+  if {$count == 0 || [llength $chain] == 0} {
+    continue
+  }
+  set late [expr {($sum / $count - $mean) * 1e9}]
+  set step 0.24
+  set removed [expr {min([llength $chain], max(0, int(round(($late + 0.2) / $step))))}]
+  puts [format "%s: %d ungated registers %.3f ns after the mean, %d of %d chain buffers removed" \
+    [$root getName] $count $late $removed [llength $chain]]
+  foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
+    remove_clock_buffer $buffer
+  }
+}
+
+# Each SRAM gets a leaf buffer of its own, placed beside the leaf buffer nearest its clock pin
+# and fed from the same net, so that it sits at the same depth. It alone drives the wire of 200
+# to 700 um to the pin. Hung on the leaf net itself, the pin saw a slew of 1 ns at ss, and with
+# the buffer at the pin the long wire slowed the leaf buffers' own net to 0.68 ns.
+set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+dict for {inst root} $sram_roots {
+  set iterm [$inst findITerm clk0]
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    lassign [pin_centre [net_driver $leaf]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] for [$inst getName]"
+  }
+  set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lassign [[[net_driver $best] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock of %s from %s beside %s, %.1f um away" [$inst getName] [$parent getName] \
+    [[[net_driver $best] getInst] getName] [dbu $best_distance]]
+}
+
+# Port budgets from the built tree
+read_tree_constraints
+estimate_parasitics -placement
+append_title $report "Clock tree of [file tail $build]/4_1_cts.odb with placement parasitics\n"
+report_slack $report "tree"
+
+# Timing repair at both corners
+use_cells repair
+repair_timing -setup -setup_margin $setup_margin(cts)
+use_cells hold
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin(cts)
+
+# Detailed placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New cells on the supplies
+global_connect
+check_supply
+check_constraints
+
+# Clock and timing report
+estimate_parasitics -placement
+append_title $report ""
+report_slack $report "repaired"
+report_cells $report "repaired"
+report_clock_tree $report [port_registers]
+append_title $report "\nSkew"
+report_clock_skew -setup -scenes ss_100C_1v60 -digits 3 >> $report
+report_clock_skew -hold -scenes ff_n40C_1v95 -digits 3 >> $report
+report_clock_latency -scenes ss_100C_1v60 -digits 3 >> $report
+append_title $report "\nWorst setup paths at ss_100C_1v60"
+report_checks -path_delay max -scenes ss_100C_1v60 -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+append_title $report "\nWorst hold paths at ff_n40C_1v95"
+report_checks -path_delay min -scenes ff_n40C_1v95 -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators -digits 3 >> $report
+
+write_stage 4_1_cts
