@@ -1,9 +1,11 @@
 Trial placement
 ===============
 
-The trial netlist (commit 18aabf9) taken through floorplan, scan replacement,
+The trial netlist taken through floorplan, scan replacement,
 power grid, timing-driven global placement, chain stitching, repair and
-detailed placement with ``make place THREADS=8``.
+detailed placement with ``make place THREADS=8``. A fresh clone of commit
+8d9962b, built by ``make test`` from an empty build folder, gave the same
+netlist and the same figures.
 
 .. image:: trial-placement.png
 
