@@ -199,17 +199,50 @@ Add-compare-select
 
 Each next state sees its candidates in the order c = p * K + m, predecessor
 p = 0 to 7 outermost, member m = 0 to K-1 innermost (K = 8 for 32QAM, 4 for
-16QAM). The state keeps the best and the second-best metric::
+16QAM). Every candidate of a state belongs to the same subset q, so the
+member is what tells their symbols apart. The state keeps its best candidate
+and its rival, which is the best candidate whose member differs from the
+best one's. With m_c = c mod K and m_idx = idx mod K::
 
-    c = 0:       best = M_0, idx = 0, second = 65535
-    c > 0:       if M_c < best:       second = best, best = M_c, idx = c
-                 elif M_c < second:   second = M_c
+    c = 0:   best = M_0, idx = 0, rival = 65535, r = 0
+    c > 0:   if M_c < best:
+                 if m_c != m_idx:                 rival = best, r = m_idx
+                 best = M_c, idx = c
+             elif m_c != m_idx and M_c < rival:   rival = M_c, r = m_c
 
-Ties keep the earlier candidate. After the last candidate the state's new
-path metric is best, its decision is the predecessor p = idx / K with the
-symbol index u = 8q + (idx mod K), and its metric difference is
-``md = min(255, second - best)``. The new survivor of sigma is S1 = u,
+Ties keep the earlier candidate. One pass is enough because the old best is
+never worse than the old rival, and when the new best has the old best's
+member, the old rival is still the best candidate of another member.
+
+After the last candidate the state's new path metric is best, and its
+decision is the predecessor p = idx / K, the member m = idx mod K (symbol
+index u = 8q + m), the rival member r and the reliability::
+
+    md  = min(255, rival - best)
+    rel = min(63, md >> so_shift)
+
+with the ``so_shift`` of the burst. The new survivor of sigma is S1 = u,
 S2..S4 = S1..S3 of p, B1 = b, B2 = B1 of p.
+
+Each step's decisions are written at address {parity, half, t} of the
+survivor and metric-difference banks (bit 7 the burst's sequence parity,
+bit 6 high for the right half, bits 5:0 the step). State sigma has one byte
+in each, byte sigma of ``u_sv0`` and ``u_md0`` for states 0 to 3 and byte
+sigma - 4 of ``u_sv1`` and ``u_md1`` for states 4 to 7:
+
+=========== ====== ===================================
+byte        bits   content
+=========== ====== ===================================
+survivor    7:5    predecessor p
+survivor    4:2    member m
+survivor    1:0    rival member r, bits 2:1
+metric      7      rival member r, bit 0
+metric      6      zero
+metric      5:0    rel
+=========== ====== ===================================
+
+In 16QAM m and r are below 4, so their bit 2 is 0. The subset q is not
+stored, because it is q = sigma >> 1 of the state that is read.
 
 When all eight states are done, their metrics are normalised by subtracting
 the smallest of them, and the result is the path metric of the next step of
@@ -223,14 +256,19 @@ they name at t = 60 and follows the stored predecessors down to t = 0. The
 right half ends on the tail (n = 147, state 0). The left half ends on the
 training symbols s[63] and beta[63], so it starts from state
 2 q(s[63]) + b(beta[63]), which follows from the two codes. Steps t = 58 to 60
-decide known symbols and give no output. Each data step gives the symbol
-index u, hence its label, and the reliability::
+decide known symbols and give no output. At each data step the traced state
+sigma gives its symbol u = 8q + m and its rival u' = 8q + r, with
+q = sigma >> 1 and m, r and rel from the state's two bytes. Every bit of the
+label of u becomes one soft byte: bit 7 the hard bit, bit 6 zero, and bits
+5:0 the bit's reliability, which is rel where the labels of u and u' differ
+in that bit and 63 where they agree.
 
-    rel = min(63, md >> so_shift)
-
-where md is the metric difference stored for the traced state at that step.
-Every bit of the label becomes one soft byte: bit 7 the hard bit, bit 6
-zero, bits 5:0 rel.
+For example, take a 32QAM state whose best candidate is u = 8 (label 00000)
+and whose rival is u' = 9 (label 00010) with a metric 2 higher, every other
+member being far behind. With ``so_shift`` = 0, rel is 2 and the soft bytes
+are 0x3F, 0x3F, 0x3F, 0x02 and 0x3F. Only bit 1 of the label is weak. A
+runner-up with the same member from another predecessor is no rival, and it
+weakens no bit, because the symbol it would decide is the same.
 
 Result frame
 ------------
@@ -476,11 +514,11 @@ instance    origin (um)      orient  use
 =========== ================ ======= =========================================
 ``u_bb0``   127.88, 1238.60  R0      burst buffer 0
 ``u_sv0``   687.66, 1238.60  R0      survivor bank, states 0 to 3
-``u_md0``   1247.44, 1238.60 R0      metric differences, states 0 to 3
+``u_md0``   1247.44, 1238.60 R0      metric-difference bank, states 0 to 3
 ``u_ob``    1807.22, 1238.60 R0      output buffer
 ``u_bb1``   127.88, 38.00    MX      burst buffer 1
 ``u_sv1``   687.66, 38.00    MX      survivor bank, states 4 to 7
-``u_md1``   1247.44, 38.00   MX      metric differences, states 4 to 7
+``u_md1``   1247.44, 38.00   MX      metric-difference bank, states 4 to 7
 =========== ================ ======= =========================================
 
 The centre band between the rows is about 800 um high and holds the logic in

@@ -47,9 +47,9 @@ def dump_lines(name, index, burst, result, expected):
             for p, (re, im) in enumerate(step.base):
                 lines.append("base %s %d %d %d" % (tag, p, re, im))
             for sigma in range(trellis.STATES):
-                lines.append("decision %s %d pred %d u %d best %d second %d md %d" % (
+                lines.append("decision %s %d pred %d u %d best %d rival %d member %d md %d rel %d" % (
                     tag, sigma, step.pred[sigma], step.symbol[sigma], step.best[sigma],
-                    step.second[sigma], step.md[sigma]))
+                    step.rival[sigma], step.rival_member[sigma], step.md[sigma], step.rel[sigma]))
             lines.append("metric_out %s %s" % (tag, " ".join(str(v) for v in step.metrics_out)))
             lines.append("words %s address %02x sv %016x md %016x" % (
                 tag, (half << 6) | t, step.survivor_word(), step.md_word()))
@@ -58,10 +58,10 @@ def dump_lines(name, index, burst, result, expected):
     for half in (trellis.LEFT, trellis.RIGHT):
         steps = halves[half]
         states = trace_states(steps, result.final_states[half])
-        for t, (u, md) in enumerate(trace(steps, result.final_states[half])):
-            lines.append("trace %s %d n %d state %d u %d label %d md %d rel %d" % (
-                HALF_NAMES[half], t, steps[t].n, states[t], u, label(burst.mod, u), md,
-                min(63, md >> burst.so_shift)))
+        for t, (u, rival, rel) in enumerate(trace(steps, result.final_states[half])):
+            lines.append("trace %s %d n %d state %d u %d label %d rival %d label %d rel %d" % (
+                HALF_NAMES[half], t, steps[t].n, states[t], u, label(burst.mod, u), rival,
+                label(burst.mod, rival), rel))
 
     # frame
     for i, word in enumerate(result.words):

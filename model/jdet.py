@@ -62,19 +62,20 @@ def detect(burst):
     final_states = {}
     for half in (trellis.LEFT, trellis.RIGHT):
         halves[half] = trellis.run_half(half, samples, wanted_tables, interferer_tables,
-                                        burst.mod, burst.tsc, burst.itsc, burst.bm_shift)
+                                        burst.mod, burst.tsc, burst.itsc, burst.bm_shift,
+                                        burst.so_shift)
         final_states[half] = trellis.final_state(half, burst.mod, burst.tsc, burst.itsc)
 
     # traced symbols by n
     decided = {}
     for half, steps in halves.items():
-        for t, (u, md) in enumerate(trace(steps, final_states[half])[:DATA_STEPS]):
-            decided[steps[t].n] = (u, md)
+        for t, traced in enumerate(trace(steps, final_states[half])[:DATA_STEPS]):
+            decided[steps[t].n] = traced
 
     soft = []
     for n in list(LEFT_DATA) + list(RIGHT_DATA):
-        u, md = decided[n]
-        soft.extend(soft_bytes(burst.mod, u, md, burst.so_shift))
+        u, rival, rel = decided[n]
+        soft.extend(soft_bytes(burst.mod, u, rival, rel))
     words = [frame.header(burst.carrier, burst.slot, burst.mod)]
     words.extend(frame.pack(soft))
 

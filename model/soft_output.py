@@ -16,13 +16,23 @@ def trace_states(steps, final_state):
 
 
 def trace(steps, final_state):
-    """(u, md) of the traced path for t = 0 to 60."""
+    """(u, rival u, rel) of the traced path for t = 0 to 60."""
     states = trace_states(steps, final_state)
-    return [(step.symbol[state], step.md[state]) for step, state in zip(steps, states)]
+    path = []
+    for step, state in zip(steps, states):
+        rival = 8 * (state >> 1) + step.rival_member[state]
+        path.append((step.symbol[state], rival, step.rel[state]))
+    return path
 
 
-def soft_bytes(mod, u, md, so_shift):
-    reliability = min(63, md >> so_shift)
+def soft_bytes(mod, u, rival, rel):
+    """A label bit that the rival symbol shares keeps the full reliability 63."""
     value = label(mod, u)
+    differ = value ^ label(mod, rival)
     width = label_bits(mod)
-    return [(((value >> (width - 1 - i)) & 1) << 7) | reliability for i in range(width)]
+    soft = []
+    for i in range(width):
+        shift = width - 1 - i
+        reliability = rel if (differ >> shift) & 1 else 63
+        soft.append((((value >> shift) & 1) << 7) | reliability)
+    return soft

@@ -1,6 +1,7 @@
 # Self-test of the reference model: python3 model/test_model.py
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -75,11 +76,65 @@ def test_known_symbols():
 
 def test_soft_bytes_and_frame():
     u = index(MOD32, 3, 5)
-    assert soft_bytes(MOD32, u, 255, 2) == [0xBF] * 5
-    assert soft_bytes(MOD16, index(MOD16, -3, -1), 9, 2) == [0x02, 0x02, 0x02, 0x82]
+    assert soft_bytes(MOD32, u, u, 0) == [0xBF] * 5
+    assert soft_bytes(MOD16, index(MOD16, -3, -1), index(MOD16, -3, 3), 2) == [0x3F, 0x3F, 0x02, 0x82]
     assert frame.pack([1, 2, 3, 4, 5]) == [0x04030201, 0x05]
     assert frame.header(3, 7, 1) == 0x3F
     assert frame.header(3, 7, 1, 1) == 0x7F
+
+
+def test_select_against_search():
+    # Small metric ranges make ties common. The rival is the earliest of the lowest candidates
+    # whose member differs from the winner's.
+    generator = random.Random(7)
+    for count in (4, 8):
+        for _ in range(2000):
+            metrics = [generator.randrange(6) for _ in range(8 * count)]
+            best, best_index, rival, rival_member = trellis.select(metrics, count)
+            assert best_index == metrics.index(min(metrics))
+            assert best == metrics[best_index]
+            others = [c for c in range(8 * count) if c % count != best_index % count]
+            lowest = min(metrics[c] for c in others)
+            assert rival == lowest
+            assert rival_member == next(c for c in others if metrics[c] == lowest) % count
+
+
+def test_rival_weakens_only_differing_bits():
+    # Winner u = 8 (label 00000, predecessor 3) and a rival 2 above it with u = 9 (label 00010,
+    # predecessor 5), every other candidate at least 60 above. No two members of a subset differ
+    # in the last label bit alone, so bit 1 takes its place.
+    assert (label(MOD32, 8), label(MOD32, 9)) == (0, 2)
+    metrics = [170 + c for c in range(64)]
+    metrics[3 * 8 + 0] = 100
+    metrics[5 * 8 + 1] = 102
+    best, best_index, rival, rival_member = trellis.select(metrics, 8)
+    assert (best, best_index, rival, rival_member) == (100, 24, 102, 1)
+    md, rel = trellis.reliability(best, rival, 0)
+    assert (md, rel) == (2, 2)
+    assert soft_bytes(MOD32, 8 + best_index % 8, 8 + rival_member, rel) == [63, 63, 63, 2, 63]
+
+
+def test_rival_ignores_same_member():
+    # The runner-up (predecessor 1) has the winner's member, so it is no rival and the bits
+    # stay strong. The nearest other member is 71 away.
+    metrics = [170 + c for c in range(64)]
+    metrics[1 * 8 + 0] = 101
+    metrics[3 * 8 + 0] = 100
+    best, best_index, rival, rival_member = trellis.select(metrics, 8)
+    assert (best, best_index, rival, rival_member) == (100, 24, 171, 1)
+    md, rel = trellis.reliability(best, rival, 0)
+    assert (md, rel) == (71, 63)
+    assert soft_bytes(MOD32, 8 + best_index % 8, 8 + rival_member, rel) == [63] * 5
+
+
+def test_decision_bytes():
+    step = trellis.Step(0, 3, (0, 0))
+    step.pred = [5, 0, 0, 0, 0, 0, 0, 7]
+    step.symbol = [6, 0, 0, 0, 0, 0, 0, 26]
+    step.rival_member = [3, 0, 0, 0, 0, 0, 0, 4]
+    step.rel = [17, 0, 0, 0, 0, 0, 0, 63]
+    assert step.survivor_word() == (0b11101010 << 56) | 0b10111001
+    assert step.md_word() == (0b00111111 << 56) | 0b10010001
 
 
 def test_interferer_phase():

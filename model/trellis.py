@@ -8,7 +8,7 @@ STATES = 8
 LEFT = 0
 RIGHT = 1
 START_METRIC = 16384
-NO_SECOND = 65535
+NO_RIVAL = 65535
 FIRST_N = {LEFT: 3, RIGHT: 87}
 
 
@@ -24,21 +24,55 @@ class Step:
         self.pred = []
         self.symbol = []
         self.best = []
-        self.second = []
+        self.rival = []
+        self.rival_member = []
         self.md = []
+        self.rel = []
         self.metrics_out = []
 
     def survivor_word(self):
         word = 0
         for sigma in range(STATES):
-            word |= ((self.pred[sigma] << 5) | self.symbol[sigma]) << (8 * sigma)
+            member = self.symbol[sigma] & 7
+            byte = (self.pred[sigma] << 5) | (member << 2) | (self.rival_member[sigma] >> 1)
+            word |= byte << (8 * sigma)
         return word
 
     def md_word(self):
         word = 0
         for sigma in range(STATES):
-            word |= self.md[sigma] << (8 * sigma)
+            byte = ((self.rival_member[sigma] & 1) << 7) | self.rel[sigma]
+            word |= byte << (8 * sigma)
         return word
+
+
+def select(metrics, count):
+    """Best candidate and best rival of one next state, from its metrics in the order
+    c = p * count + m. The rival is the best candidate whose member differs from the best one's.
+    Returns (best, index, rival, rival member)."""
+    best = metrics[0]
+    index = 0
+    rival = NO_RIVAL
+    rival_member = 0
+    for c in range(1, len(metrics)):
+        metric = metrics[c]
+        member = c % count
+        best_member = index % count
+        if metric < best:
+            if member != best_member:
+                rival = best
+                rival_member = best_member
+            best = metric
+            index = c
+        elif member != best_member and metric < rival:
+            rival = metric
+            rival_member = member
+    return best, index, rival, rival_member
+
+
+def reliability(best, rival, so_shift):
+    md = min(255, rival - best)
+    return md, min(63, md >> so_shift)
 
 
 def decided_n(half, t):
@@ -69,7 +103,7 @@ def _signed(term, bit):
     return (-term[0], -term[1]) if bit else term
 
 
-def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift):
+def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift, so_shift):
     """Runs the 61 steps of one half and returns its list of Step records."""
     count = members(mod)
     start_symbols, start_signs = initial_survivor(half, mod, tsc, itsc)
@@ -104,32 +138,24 @@ def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift
             q = sigma >> 1
             b = sigma & 1
             interferer_term = _signed(new_term, b)
-            best = second = 0
-            best_index = 0
+            candidates = []
             for p in range(STATES):
                 base_re, base_im = step.base[p]
                 for m in range(count):
-                    c = p * count + m
                     term = wanted_tables[0][8 * q + m]
                     e_re = sat(base_re - term[0] - interferer_term[0], 13)
                     e_im = sat(base_im - term[1] - interferer_term[1], 13)
                     bm = usat((e_re * e_re + e_im * e_im) >> bm_shift, 12)
-                    metric = usat(metrics[p] + bm, 16)
-                    if c == 0:
-                        best = metric
-                        best_index = 0
-                        second = NO_SECOND
-                    elif metric < best:
-                        second = best
-                        best = metric
-                        best_index = c
-                    elif metric < second:
-                        second = metric
+                    candidates.append(usat(metrics[p] + bm, 16))
+            best, best_index, rival, rival_member = select(candidates, count)
+            md, rel = reliability(best, rival, so_shift)
             step.pred.append(best_index // count)
             step.symbol.append(8 * q + best_index % count)
             step.best.append(best)
-            step.second.append(second)
-            step.md.append(min(255, second - best))
+            step.rival.append(rival)
+            step.rival_member.append(rival_member)
+            step.md.append(md)
+            step.rel.append(rel)
 
         # survivor update and normalisation
         new_survivors = []

@@ -164,11 +164,11 @@ module jdet #(
   logic [2:0]   proc_itsc;
   logic [3:0]   proc_in_shift;
   logic [3:0]   proc_bm_shift;
+  logic [2:0]   proc_so_shift;
   logic         proc_parity;
   logic         tb_start;
   logic         tb_done;
   logic         tb_mod;
-  logic [2:0]   tb_so_shift;
   logic         tb_parity;
   logic [2:0]   tb_tsc;
   logic [2:0]   tb_itsc;
@@ -218,11 +218,11 @@ module jdet #(
     .proc_itsc     (proc_itsc),
     .proc_in_shift (proc_in_shift),
     .proc_bm_shift (proc_bm_shift),
+    .proc_so_shift (proc_so_shift),
     .proc_parity   (proc_parity),
     .tb_start      (tb_start),
     .tb_done       (tb_done),
     .tb_mod        (tb_mod),
-    .tb_so_shift   (tb_so_shift),
     .tb_parity     (tb_parity),
     .tb_tsc        (tb_tsc),
     .tb_itsc       (tb_itsc),
@@ -333,6 +333,7 @@ module jdet #(
     .mod            (proc_mod),
     .in_shift       (proc_in_shift),
     .bm_shift       (proc_bm_shift),
+    .so_shift       (proc_so_shift),
     .parity         (proc_parity),
     .tsc            (proc_tsc),
     .itsc           (proc_itsc),
@@ -374,7 +375,6 @@ module jdet #(
     .scan_en  (scan_en),
     .start    (tb_start),
     .mod      (tb_mod),
-    .so_shift (tb_so_shift),
     .parity   (tb_parity),
     .tsc      (tb_tsc),
     .itsc     (tb_itsc),

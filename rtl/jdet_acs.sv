@@ -27,6 +27,7 @@ module jdet_acs (
   input  logic         mod,
   input  logic [3:0]   in_shift,
   input  logic [3:0]   bm_shift,
+  input  logic [2:0]   so_shift,
   input  logic         parity,
   input  logic [2:0]   tsc,
   input  logic [2:0]   itsc,
@@ -503,13 +504,21 @@ module jdet_acs (
     broadcast_metric <= metric[stage_half[3]][stage_pred];
   end
 
-  // Add-compare-select, one state per lane
+  // Add-compare-select, one state per lane. The rival is the best candidate whose member differs
+  // from the best one's. The member test uses registered values only, so it stays off the
+  // metric add and compare.
   logic [15:0] best [8];
-  logic [15:0] second [8];
   logic [5:0] best_index [8];
+  logic [2:0] best_member [8];
+  logic [15:0] rival [8];
+  logic [2:0] rival_member [8];
+  logic [2:0] candidate_member;
   logic [15:0] candidate [8];
   logic [7:0] take;
-  logic [7:0] below_second;
+  logic [7:0] below_rival;
+  logic [7:0] other_member;
+
+  assign candidate_member = mod ? stage_candidate[4][2:0] : {1'b0, stage_candidate[4][1:0]};
 
   for (genvar sigma = 0; sigma < 8; sigma++) begin : g_state
     logic [11:0] branch;
@@ -519,7 +528,9 @@ module jdet_acs (
     assign total = 17'(prefix_add({16'd0, broadcast_metric}, {20'd0, branch}, 1'b0));
     assign candidate[sigma] = total[16] ? 16'hffff : total[15:0];
     assign take[sigma] = first || below(broadcast_metric, branch, best[sigma]);
-    assign below_second[sigma] = below(broadcast_metric, branch, second[sigma]);
+    assign below_rival[sigma] = below(broadcast_metric, branch, rival[sigma]);
+    assign best_member[sigma] = mod ? best_index[sigma][2:0] : {1'b0, best_index[sigma][1:0]};
+    assign other_member[sigma] = candidate_member != best_member[sigma];
   end
 
   always_ff @(posedge acs_clk) begin
@@ -529,18 +540,24 @@ module jdet_acs (
         best_index[sigma] <= stage_candidate[4];
       end
       if (first) begin
-        second[sigma] <= 16'hffff;
+        rival[sigma] <= 16'hffff;
+        rival_member[sigma] <= 3'd0;
       end else if (take[sigma]) begin
-        second[sigma] <= best[sigma];
-      end else if (below_second[sigma]) begin
-        second[sigma] <= candidate[sigma];
+        if (other_member[sigma]) begin
+          rival[sigma] <= best[sigma];
+          rival_member[sigma] <= best_member[sigma];
+        end
+      end else if (other_member[sigma] && below_rival[sigma]) begin
+        rival[sigma] <= candidate[sigma];
+        rival_member[sigma] <= candidate_member;
       end
     end
   end
 
   // Decisions
   logic [15:0] decision_best [8];
-  logic [7:0] decision_md [8];
+  logic [5:0] decision_rel [8];
+  logic [2:0] decision_rival [8];
   logic [5:0] decision_index [8];
   logic decision_half;
   logic [2:0] pred [8];
@@ -549,19 +566,25 @@ module jdet_acs (
   assign decision_half = dec_addr[6];
   assign last_decision = decision_slot == 7'd0;
 
+  // rel = min(63, min(255, rival - best) >> so_shift)
   for (genvar sigma = 0; sigma < 8; sigma++) begin : g_decision
     logic [15:0] gap;
+    logic [7:0] difference;
+    logic [7:0] shifted;
 
-    assign gap = 16'(prefix_add({16'd0, second[sigma]}, ~{16'd0, best[sigma]}, 1'b1));
+    assign gap = 16'(prefix_add({16'd0, rival[sigma]}, ~{16'd0, best[sigma]}, 1'b1));
+    assign difference = (|gap[15:8]) ? 8'hff : gap[7:0];
+    assign shifted = difference >> so_shift;
     assign pred[sigma] = mod ? decision_index[sigma][5:3] : decision_index[sigma][4:2];
     assign member[sigma] = mod ? decision_index[sigma][2:0] : {1'b0, decision_index[sigma][1:0]};
-    assign sv_wdata[8 * sigma +: 8] = {pred[sigma], 2'(sigma >> 1), member[sigma]};
-    assign md_wdata[8 * sigma +: 8] = decision_md[sigma];
+    assign sv_wdata[8 * sigma +: 8] = {pred[sigma], member[sigma], decision_rival[sigma][2:1]};
+    assign md_wdata[8 * sigma +: 8] = {decision_rival[sigma][0], 1'b0, decision_rel[sigma]};
 
     always_ff @(posedge acs_clk) begin
       if (capture) begin
         decision_best[sigma] <= best[sigma];
-        decision_md[sigma] <= (|gap[15:8]) ? 8'hff : gap[7:0];
+        decision_rel[sigma] <= (|shifted[7:6]) ? 6'd63 : shifted[5:0];
+        decision_rival[sigma] <= rival_member[sigma];
         decision_index[sigma] <= best_index[sigma];
       end
     end

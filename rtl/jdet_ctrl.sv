@@ -49,13 +49,13 @@ module jdet_ctrl (
   output logic [2:0]   proc_itsc,
   output logic [3:0]   proc_in_shift,
   output logic [3:0]   proc_bm_shift,
+  output logic [2:0]   proc_so_shift,
   output logic         proc_parity,
 
   // Traceback
   output logic         tb_start,
   input  logic         tb_done,
   output logic         tb_mod,
-  output logic [2:0]   tb_so_shift,
   output logic         tb_parity,
   output logic [2:0]   tb_tsc,
   output logic [2:0]   tb_itsc,
@@ -307,6 +307,7 @@ module jdet_ctrl (
   assign proc_itsc = header[proc_pointer][11:9];
   assign proc_in_shift = settings[proc_pointer][3:0];
   assign proc_bm_shift = settings[proc_pointer][7:4];
+  assign proc_so_shift = settings[proc_pointer][10:8];
   assign proc_parity = parity[proc_pointer];
 
   // Traceback sequencer
@@ -325,7 +326,6 @@ module jdet_ctrl (
   end
 
   assign tb_mod = header[trace_pointer][5];
-  assign tb_so_shift = settings[trace_pointer][10:8];
   assign tb_parity = parity[trace_pointer];
   assign tb_tsc = header[trace_pointer][8:6];
   assign tb_itsc = header[trace_pointer][11:9];

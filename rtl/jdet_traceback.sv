@@ -11,7 +11,6 @@ module jdet_traceback (
   input  logic        scan_en,
   input  logic        start,
   input  logic        mod,
-  input  logic [2:0]  so_shift,
   input  logic        parity,
   input  logic [2:0]  tsc,
   input  logic [2:0]  itsc,
@@ -34,8 +33,8 @@ module jdet_traceback (
 );
 
   // Labels by {mod, u}, five bits each. The table is indexed with mod as well as the captured
-  // symbol so that synthesis cannot move the symbol register behind the lookup, which would put
-  // the lookup on the half-cycle read path.
+  // decision bits so that synthesis cannot move their registers behind the lookup, which would
+  // put the lookup on the half-cycle read path.
   localparam logic [25:0] TRAINING [8] = '{
     26'b00100101110000100010010111,
     26'b00101101110111100010110111,
@@ -113,8 +112,10 @@ module jdet_traceback (
   logic [5:0] capture_t;
   logic clear;
   logic [2:0] state;
-  logic [4:0] symbol;
-  logic [7:0] md;
+  logic [1:0] subset;
+  logic [4:0] members;
+  logic rival_low;
+  logic [5:0] rel;
   logic symbol_valid;
   logic symbol_half;
   logic [5:0] symbol_t;
@@ -154,44 +155,59 @@ module jdet_traceback (
       state <= sv_dout[8 * state + 5 +: 3];
     end
     if (captured) begin
-      symbol <= sv_dout[8 * state +: 5];
-      md <= md_dout[8 * state +: 8];
+      subset <= state[2:1];
+      members <= sv_dout[8 * state +: 5];
+      rival_low <= md_dout[8 * state + 7];
+      rel <= md_dout[8 * state +: 6];
     end
   end
 
   // Soft bytes of a data symbol
-  logic [9:0] position;
+  logic [4:0] symbol;
+  logic [4:0] rival;
   logic [4:0] hard;
+  logic [4:0] differ;
+  logic [5:0] bit_rel [5];
+  logic [9:0] position;
   logic [7:0] hard_window;
+  logic [47:0] rel_window;
   logic [7:0] mask_window;
-  logic [7:0] shifted_md;
-  logic [5:0] rel;
   logic [9:0] step;
   logic pending;
   logic [7:0] pending_addr;
   logic [3:0] pending_mask;
   logic [3:0] pending_hard;
-  logic [5:0] pending_rel;
+  logic [23:0] pending_rel;
 
-  function automatic logic [31:0] soft_word(input logic [3:0] bits, input logic [5:0] reliability);
-    return {bits[3], 1'b0, reliability, bits[2], 1'b0, reliability,
-            bits[1], 1'b0, reliability, bits[0], 1'b0, reliability};
+  function automatic logic [31:0] soft_word(input logic [3:0] bits, input logic [23:0] reliability);
+    return {bits[3], 1'b0, reliability[23:18], bits[2], 1'b0, reliability[17:12],
+            bits[1], 1'b0, reliability[11:6], bits[0], 1'b0, reliability[5:0]};
   endfunction
 
-  // Byte j of a symbol carries label bit (width - 1 - j), most significant first.
+  // Survivor byte {p, m, r[2:1]}, metric byte {r[0], 0, rel}
+  assign symbol = {subset, members[4:2]};
+  assign rival = {subset, members[1:0], rival_low};
+
+  // A label bit that the rival shares keeps reliability 63. Byte j of a symbol carries label
+  // bit (width - 1 - j), most significant first.
   always_comb begin
     hard = LABEL[5 * {mod, symbol} +: 5];
+    differ = hard ^ LABEL[5 * {mod, rival} +: 5];
+    for (int k = 0; k < 5; k++) begin
+      bit_rel[k] = differ[k] ? rel : 6'd63;
+    end
     if (mod) begin
       hard_window = 8'({hard[0], hard[1], hard[2], hard[3], hard[4]}) << position[1:0];
+      rel_window = 48'({bit_rel[0], bit_rel[1], bit_rel[2], bit_rel[3], bit_rel[4]})
+                   << (6 * position[1:0]);
       mask_window = 8'b00011111 << position[1:0];
     end else begin
       hard_window = {4'd0, hard[0], hard[1], hard[2], hard[3]};
+      rel_window = {24'd0, bit_rel[0], bit_rel[1], bit_rel[2], bit_rel[3]};
       mask_window = 8'b00001111;
     end
   end
 
-  assign shifted_md = md >> so_shift;
-  assign rel = (|shifted_md[7:6]) ? 6'd63 : shifted_md[5:0];
   assign step = mod ? 10'd5 : 10'd4;
 
   // Symbols arrive backwards in time, so each half's bytes are written from its last symbol
@@ -222,11 +238,11 @@ module jdet_traceback (
     if (symbol_valid) begin
       ob_addr <= position[9:2];
       ob_wmask <= mask_window[3:0];
-      ob_wdata <= soft_word(hard_window[3:0], rel);
+      ob_wdata <= soft_word(hard_window[3:0], rel_window[23:0]);
       pending_addr <= position[9:2] + 8'd1;
       pending_mask <= mask_window[7:4];
       pending_hard <= hard_window[7:4];
-      pending_rel <= rel;
+      pending_rel <= rel_window[47:24];
     end else if (pending) begin
       ob_addr <= pending_addr;
       ob_wmask <= pending_mask;
