@@ -57,6 +57,7 @@
       "+test=framing",
       "+test=backpressure",
       "+test=bunched",
+      "+test=bunched16",
       "+test=config",
       "+test=reset_core",
       "+test=reset_ahb",

@@ -73,3 +73,46 @@ changed plan was worked through the same way, with the cases below.
 |       | symbols, against under 1% on the |          |                                    |                                    |
 |       | right half.                      |          |                                    |                                    |
 +-------+----------------------------------+----------+------------------------------------+------------------------------------+
+
+Second reading
+--------------
+
+A second reading of the plan worked further cases through it. DR-11 and
+DR-13 needed no change, because an earlier fix or a rule of the interface
+already covered them.
+
++-------+----------------------------------+----------+------------------------------------+------------------------------------+
+| id    | failing case                     | severity | fix                                | covered by                         |
++=======+==================================+==========+====================================+====================================+
+| DR-11 | The left half, run backward from | high     | Already fixed by DR-10, since both | as DR-10                           |
+|       | the training sequence, decides   |          | halves now run forward.            |                                    |
+|       | symbols before they are          |          |                                    |                                    |
+|       | observed. With the channel h =   |          |                                    |                                    |
+|       | (1, 0, 0, 0, 0), symbol x60 has  |          |                                    |                                    |
+|       | weight zero at the first         |          |                                    |                                    |
+|       | backward step.                   |          |                                    |                                    |
++-------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-12 | One metric difference per state  | high     | Each state keeps its best rival    | ``make model-test`` (directed      |
+|       | cannot give a reliability for    |          | with a different symbol (member)   | per-bit cases), and                |
+|       | each bit. The runner-up's symbol |          | and stores the rival's member      | ``test=mod16``, ``test=mod32``:    |
+|       | is not kept, so a runner-up that |          | beside a 6-bit reliability. The    | frames checked word for word       |
+|       | differs from the winner only in  |          | reliability is applied only to the |                                    |
+|       | the last label bit and one that  |          | label bits in which winner and     |                                    |
+|       | differs only in the first leave  |          | rival differ, and the other bits   |                                    |
+|       | the same stored data.            |          | get 63.                            |                                    |
++-------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-13 | Three descriptors and 16QAM      | high     | No change. The interface already   | ``test=bunched16`` (the fourth     |
+|       | bursts offered as early as the   |          | holds ``smp_ready`` low at a first | burst waits for the first frame,   |
+|       | port allows. When the second     |          | sample while the three-entry       | three descriptors in use, every    |
+|       | burst's trellis ends, about      |          | descriptor queue is full, so the   | frame right at exactly 11,000      |
+|       | 9,600 cycles after the first     |          | fourth burst waits for the first   | cycles), and the descriptor count  |
+|       | burst's last sample, its buffer  |          | frame to leave.                    | checked at every first sample of   |
+|       | is free while the first frame    |          |                                    | every run                          |
+|       | still waits for its release at   |          |                                    |                                    |
+|       | 11,000. A rule on buffers alone  |          |                                    |                                    |
+|       | takes a fourth first sample      |          |                                    |                                    |
+|       | there, with three bursts in the  |          |                                    |                                    |
+|       | block, and a header,             |          |                                    |                                    |
+|       | configuration or release cycle   |          |                                    |                                    |
+|       | is overwritten.                  |          |                                    |                                    |
++-------+----------------------------------+----------+------------------------------------+------------------------------------+
