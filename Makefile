@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test bench early
+.PHONY: all tech synth ci-flow clean test model-test bench early signoff signoff-layout
 
 all: synth
 
@@ -77,8 +77,20 @@ early: $(RESULTS_DIR)/3_3_dpl.odb
 
 test: model-test bench ci-flow early check-floorplan check-floorplan-spoiled
 
+# Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
+# and the sign-off run. Every part runs, and the target fails if any of them failed.
+OWN_CHECKS := scan-shift xcheck rc-correlation check-margins block-report
+signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt
+
+signoff: signoff-layout
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/jdet.toml -j $(THREADS) --out $(SIGNOFF_OUT)/jdet || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(RESULTS_DIR) $(TECH_DIR)
 
 # Floorplan, scan, power grid and placement
--include flow/layout.mk
+include flow/layout.mk
+include flow/checks.mk

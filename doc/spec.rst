@@ -560,29 +560,97 @@ Verification
 The reference model under ``model/`` writes the vectors in tests/cases, and
 the top-level testbench (tb/jdet_tb.sv) checks every frame word against
 them, together with the port and register rules of the interface document.
-Its nine runs are ``mod16``, ``mod32``, ``framing``, ``backpressure``,
-``bunched``, ``config``, ``reset_core``, ``reset_ahb`` and ``workload``.
-Together they take about 6 s of simulation and reach 98.8% of the RTL's
-lines and 96.5% of its branches.
+Its ten runs are ``mod16``, ``mod32``, ``framing``, ``backpressure``,
+``bunched``, ``bunched16``, ``config``, ``reset_core``, ``reset_ahb`` and
+``workload``. Together they take about 10 s of simulation and reach 98.8%
+of the RTL's lines and 96.4% of its branches (sign-off's coverage check, run
+by ``make bench`` and in CI).
 
-The mutant draw of sign-off catches 28 of 30 general mutants and 16 of 20
+The mutant draw of sign-off catches 28 of 30 general mutants and 17 of 20
 in control logic. The survivors cannot change an output from a reachable
 state:
 
 - the estimator's clip test with bit 5 of the shifted sample inverted (the
   limit -2048 sits on a 64-value boundary, and an exhaustive check of all
   2^24 inputs found no difference);
-- bit 15 of the ACS best metric stuck at 0 (a candidate metric is at most
-  16,384 + 4,095);
+- bit 15 of an ACS candidate metric stuck at 0 (a candidate metric is at
+  most 16,384 + 4,095);
 - the tables' ``load`` ignored while ``loaded`` is raised (``jdet_ctrl`` never
   sends a load in that cycle);
 - the tables' ``sin_bits`` and the ACS ``running`` flag without reset (every
-  load sets the first, and the second only opens clock gates);
-- one propagate bit of the ACS second-best compare stuck at 1 (it matters
-  only for second-best metrics that the trellis cannot produce).
+  load sets the first, and the second only opens clock gates).
 
 The mutant harness simulates Yosys's word-level copy of the RTL in
 Verilator. A variable part-select on the left of an assignment comes out of
 Yosys as a select at a negative offset, which Verilator 5.046 reads as zero.
 The RTL therefore writes such targets through decoded constant
 part-selects. The synthesized netlist is not affected.
+
+Gate-level checks
+~~~~~~~~~~~~~~~~~
+
+Two short simulations run on the final netlist in Icarus Verilog with the
+kit's functional cell models (``FUNCTIONAL``, unit delay of 1 ns on flops
+and latches, zero on gates) and the SRAM's behavioural model. Icarus cannot
+read the kit's SRAM model as it stands, because the memory array is declared
+after the blocks that use it, so make writes a run-time copy with the
+declaration moved up. The testbenches are in tests/gate.
+
+``make scan-shift`` puts the block in shift mode (``scan_en`` and
+``test_mode`` high, ``rst_core_n`` and ``hresetn`` high) and runs both
+clocks in phase at the tester's 50 ns. A random sequence of twice the
+longest chain plus 100 bits goes into each ``scan_in``, and each
+``scan_out`` must give it back delayed by exactly the length of its chain,
+as the chain list of the stitching stage gives it. The first output bits of
+a chain come from flops that no reset has touched, so only the bits after
+one chain length are compared, and an unknown bit there is a mismatch. The
+check also requires every flop in the chain list to be a scan flop of the
+netlist. On a failure the report gives the first bad cycle and the delay at
+which the input sequence does appear, if anywhere.
+
+``make xcheck`` is a four-state check of reset. Both resets are held low
+for 16 ``clk_core`` cycles with both clocks running and every other input
+at a defined idle value (``scan_en`` and ``test_mode`` low, no sample
+offered, ``res_ready`` high, AHB idle with ``hready`` high). ``hresetn`` is
+then released 1 ns after an ``hclk`` edge and ``rst_core_n`` 3.7 ns after
+a ``clk_core`` edge, and the block idles for 500 more ``clk_core`` cycles.
+The control outputs ``smp_ready``, ``res_valid``, ``res_last``,
+``hreadyout`` and ``hresp`` are sampled at every falling edge of either
+clock from the second ``clk_core`` edge on, through reset and release, and
+any X or Z fails. The data outputs ``res_data`` and ``hrdata`` may be
+unknown while ``res_valid`` is low and no read is under way, and
+``scan_out`` carries the last flop of a chain, so these are counted for
+information only. Flops without reset stay unknown in this simulation,
+since Icarus starts them at X.
+
+Each check writes its report under ``build/jdet/reports`` (7_scan_shift.rpt
+and 7_xcheck.rpt). ``make checks-spoiled`` runs both on bad inputs and
+passes only when each is rejected for the right reason:
+
+================================================ ===========================
+bad input                                        expected failure
+================================================ ===========================
+chain list with chain 3 one flop short           chain 3 mismatches
+scan enable of the middle flop of chain 3 tied   chain 3 mismatches and is
+low                                              unknown
+chain list missing                               the check stops with an
+                                                 error
+``rst_core_n`` disconnected from its loads       ``smp_ready``, ``res_valid``
+                                                 and ``res_last`` unknown
+================================================ ===========================
+
+On the netlist written from the global-route database both checks pass:
+
+============ ========================================== ============
+check        result                                     run time
+============ ========================================== ============
+scan shift   chains 0 to 6 of 1,363 or 1,364 flops and  about 3 min
+             chain 7 of 82 flops, 2,828 cycles, no
+             mismatch
+xcheck       775 samples, no unknown control output      about 8 s
+============ ========================================== ============
+
+Note that after the 500 idle cycles about 8,900 of the 9,545 ``clk_core``
+flops still hold X. These are datapath registers without reset behind
+closed clock gates, and no control output depends on them while the block
+is idle. All 82 ``hclk`` flops are defined.

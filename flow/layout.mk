@@ -10,7 +10,7 @@ run_stage = @echo "openroad $(1)"; mkdir -p $(LOG_DIR) $(REPORT_DIR); \
   $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }; \
   grep -h "^stage .* took" $(LOG_DIR)/$(2).log || true
 
-.PHONY: floorplan scan pdn gpl stitch place cts grt layout-ci layout-image congestion-image clock-tt check-floorplan check-floorplan-spoiled
+.PHONY: floorplan scan pdn gpl stitch place cts grt drt eco final gds layout-ci layout-image congestion-image clock-tt check-floorplan check-floorplan-spoiled
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 scan: $(RESULTS_DIR)/2_2_scan.odb
@@ -20,6 +20,10 @@ stitch: $(RESULTS_DIR)/3_2_stitch.odb
 place: $(RESULTS_DIR)/3_3_dpl.odb
 cts: $(RESULTS_DIR)/4_1_cts.odb
 grt: $(RESULTS_DIR)/5_1_grt.odb
+drt: $(RESULTS_DIR)/5_2_drt.odb
+eco: $(RESULTS_DIR)/5_3_eco.odb
+final: $(REPORT_DIR)/6_final.rpt
+gds: $(RESULTS_DIR)/6_final.gds
 layout-ci: place check-floorplan check-floorplan-spoiled
 
 # Stages
@@ -54,6 +58,9 @@ $(HASH_DIR)/stitch.sha256: flow/layout/stitch.tcl flow/layout/load.tcl $(RESULTS
 $(RESULTS_DIR)/3_2_stitch.odb: $(HASH_DIR)/stitch.sha256
 	$(call run_stage,flow/layout/stitch.tcl,3_2_stitch)
 
+$(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_2_stitch.odb
+	@test -f $@
+
 $(HASH_DIR)/dpl.sha256: flow/layout/dpl.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/1_synth.hier \
     $(RESULTS_DIR)/3_2_stitch.odb FORCE
 	$(call hash_inputs)
@@ -75,6 +82,53 @@ $(HASH_DIR)/grt.sha256: flow/layout/grt.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/4_1_c
 
 $(RESULTS_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha256
 	$(call run_stage,flow/layout/grt.tcl,5_1_grt)
+
+# Detailed route
+$(HASH_DIR)/drt.sha256: flow/layout/drt.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/5_2_drt.odb: $(HASH_DIR)/drt.sha256
+	$(call run_stage,flow/layout/drt.tcl,5_2_drt)
+
+# Extraction of a routed database, $(1) its stage name
+define extract_rule
+$(RESULTS_DIR)/$(1)_max.spef $(RESULTS_DIR)/$(1)_min.spef &: $(RESULTS_DIR)/$(1).odb flow/layout/extract.tcl
+	@echo "openroad flow/layout/extract.tcl $(1)"
+	@EXTRACT_DB=$(1) $(OPENROAD) flow/layout/extract.tcl > $(LOG_DIR)/$(1)_extract.log 2>&1 || \
+	  { tail -n 20 $(LOG_DIR)/$(1)_extract.log; exit 1; }
+endef
+$(eval $(call extract_rule,5_2_drt))
+$(eval $(call extract_rule,6_final))
+
+# Repair on the routed database with extracted parasitics
+$(HASH_DIR)/eco.sha256: flow/layout/eco.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/5_2_drt.odb \
+    $(RESULTS_DIR)/5_2_drt_max.spef $(RESULTS_DIR)/5_2_drt_min.spef FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/5_3_eco.odb: $(HASH_DIR)/eco.sha256
+	$(call run_stage,flow/layout/eco.tcl,5_3_eco)
+
+# Final views, their timing and the GDS
+FINAL_SOURCE ?= 5_3_eco
+export FINAL_SOURCE
+
+$(HASH_DIR)/views.sha256: flow/layout/views.tcl flow/layout/load.tcl $(RESULTS_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(call hash_inputs,FINAL_SOURCE=$(FINAL_SOURCE))
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def &: $(HASH_DIR)/views.sha256
+	$(call run_stage,flow/layout/views.tcl,6_final_views)
+
+$(REPORT_DIR)/6_final.rpt: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max.spef flow/layout/final.tcl \
+    $(ROUTE_COMMON)
+	$(call run_stage,flow/layout/final.tcl,6_final)
+	@head -n 12 $@
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/layout/gds.py
+	@echo "klayout flow/layout/gds.py"
+	@klayout -zz -r flow/layout/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$@.part \
+	  -rd tech_dir=$(TECH_DIR) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $(LOG_DIR)/6_gds.log
 
 # Clock-pin slew of the tree at the typical corner
 clock-tt: $(REPORT_DIR)/4_1_clock_tt.rpt

@@ -23,3 +23,9 @@ set setup_margin(grt) 0.10
 # Detailed routing and extraction shorten a few fast-corner paths, and hold repair after
 # sign-off would cost a full routing pass. The SDC's 0.05 ns uncertainty is on top.
 set hold_margin 0.05
+
+# Repair on the routed database
+# Extraction is what sign-off reads, so the repair only needs to clear zero with a little room
+# for the router's changes to the repaired nets.
+set setup_margin(eco) 0.02
+set eco_hold_margin 0.02

@@ -2,8 +2,17 @@
 include = "signoff/jdet.limits.toml"
 design = "design.json"
 
+# About 65,000 cells and seven SRAMs: every tool gets four times its usual time
+patience = 4
+
+# Folder of the layout results, for a trial run on another build: -D results=NAME
+[vars]
+results = "jdet"
+
 [files]
-synth = "build/jdet/1_synth.v"
+synth = "build/$results/1_synth.v"
+odb = "build/$results/6_final.odb"
+gds = "build/$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +45,55 @@ reason = "scan flops and chains are added by the flow after synthesis; the RTL t
 what = "constant_output"
 names = ["hresp"]
 reason = "the slave answers every transfer OKAY, so the response is tied low"
+
+# The SRAM view limits its input slew to 0.04 ns, which no driver meets at ss over the wire to
+# the macro; the run-time view drops it and the SDC's 1.2 ns applies instead
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr*", "u_*.u_macro/din*", "u_*.u_macro/wmask*", "u_*.u_macro/csb*", "u_*.u_macro/web*", "u_*.u_macro/clk*"]
+reason = "the SRAM Liberty's 0.04 ns input slew limit is below what any kit buffer gives over the wire to the macro pin"
+
+# Feed points where the chip grid meets the block's met5 straps at the west and east die
+# edges, one at each end of every strap. Written by flow/layout/pdn.tcl into
+# build/jdet/reports/2_3_power_sources.toml and copied here.
+[power]
+sources.VDD = [["met5", 1.60, 1629.28], ["met5", 2680.66, 1629.28], ["met5", 1.60, 1574.88], ["met5", 2680.66, 1574.88], ["met5", 1.60, 1520.48], ["met5", 2680.66, 1520.48], ["met5", 1.60, 1466.08], ["met5", 2680.66, 1466.08], ["met5", 1.60, 1411.68], ["met5", 2680.66, 1411.68], ["met5", 1.60, 1357.28], ["met5", 2680.66, 1357.28], ["met5", 1.60, 1302.88], ["met5", 2680.66, 1302.88], ["met5", 1.60, 1248.48], ["met5", 2680.66, 1248.48], ["met5", 1.60, 1194.08], ["met5", 2680.66, 1194.08], ["met5", 1.60, 1139.68], ["met5", 2680.66, 1139.68], ["met5", 1.60, 1085.28], ["met5", 2680.66, 1085.28], ["met5", 1.60, 1030.88], ["met5", 2680.66, 1030.88], ["met5", 1.60, 976.48], ["met5", 2680.66, 976.48], ["met5", 1.60, 922.08], ["met5", 2680.66, 922.08], ["met5", 1.60, 867.68], ["met5", 2680.66, 867.68], ["met5", 1.60, 813.28], ["met5", 2680.66, 813.28], ["met5", 1.60, 758.88], ["met5", 2680.66, 758.88], ["met5", 1.60, 704.48], ["met5", 2680.66, 704.48], ["met5", 1.60, 650.08], ["met5", 2680.66, 650.08], ["met5", 1.60, 595.68], ["met5", 2680.66, 595.68], ["met5", 1.60, 541.28], ["met5", 2680.66, 541.28], ["met5", 1.60, 486.88], ["met5", 2680.66, 486.88], ["met5", 1.60, 432.48], ["met5", 2680.66, 432.48], ["met5", 1.60, 378.08], ["met5", 2680.66, 378.08], ["met5", 1.60, 323.68], ["met5", 2680.66, 323.68], ["met5", 1.60, 269.28], ["met5", 2680.66, 269.28], ["met5", 1.60, 214.88], ["met5", 2680.66, 214.88], ["met5", 1.60, 160.48], ["met5", 2680.66, 160.48], ["met5", 1.60, 106.08], ["met5", 2680.66, 106.08], ["met5", 1.60, 51.68], ["met5", 2680.66, 51.68]]
+sources.VSS = [["met5", 1.60, 1656.48], ["met5", 2680.66, 1656.48], ["met5", 1.60, 1602.08], ["met5", 2680.66, 1602.08], ["met5", 1.60, 1547.68], ["met5", 2680.66, 1547.68], ["met5", 1.60, 1493.28], ["met5", 2680.66, 1493.28], ["met5", 1.60, 1438.88], ["met5", 2680.66, 1438.88], ["met5", 1.60, 1384.48], ["met5", 2680.66, 1384.48], ["met5", 1.60, 1330.08], ["met5", 2680.66, 1330.08], ["met5", 1.60, 1275.68], ["met5", 2680.66, 1275.68], ["met5", 1.60, 1221.28], ["met5", 2680.66, 1221.28], ["met5", 1.60, 1166.88], ["met5", 2680.66, 1166.88], ["met5", 1.60, 1112.48], ["met5", 2680.66, 1112.48], ["met5", 1.60, 1058.08], ["met5", 2680.66, 1058.08], ["met5", 1.60, 1003.68], ["met5", 2680.66, 1003.68], ["met5", 1.60, 949.28], ["met5", 2680.66, 949.28], ["met5", 1.60, 894.88], ["met5", 2680.66, 894.88], ["met5", 1.60, 840.48], ["met5", 2680.66, 840.48], ["met5", 1.60, 786.08], ["met5", 2680.66, 786.08], ["met5", 1.60, 731.68], ["met5", 2680.66, 731.68], ["met5", 1.60, 677.28], ["met5", 2680.66, 677.28], ["met5", 1.60, 622.88], ["met5", 2680.66, 622.88], ["met5", 1.60, 568.48], ["met5", 2680.66, 568.48], ["met5", 1.60, 514.08], ["met5", 2680.66, 514.08], ["met5", 1.60, 459.68], ["met5", 2680.66, 459.68], ["met5", 1.60, 405.28], ["met5", 2680.66, 405.28], ["met5", 1.60, 350.88], ["met5", 2680.66, 350.88], ["met5", 1.60, 296.48], ["met5", 2680.66, 296.48], ["met5", 1.60, 242.08], ["met5", 2680.66, 242.08], ["met5", 1.60, 187.68], ["met5", 2680.66, 187.68], ["met5", 1.60, 133.28], ["met5", 2680.66, 133.28], ["met5", 1.60, 78.88], ["met5", 2680.66, 78.88], ["met5", 1.60, 24.48], ["met5", 2680.66, 24.48]]
+
+# Clock-domain crossings
+# clk_core and hclk are asynchronous. Configuration and status each cross by a four-phase
+# handshake whose request and acknowledge levels pass two-flop synchronizers, and the data
+# waits in a holding register that the receiving side takes only on the synchronized level.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset: asserted at once, released through the two-flop reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.config_request_reg", "u_ahb.config_ack_reg", "u_ahb.status_request_reg", "u_ahb.status_ack_reg", "u_ahb.core_reset_state_reg"]
+reason = "request and acknowledge levels of the configuration and status handshakes, and the core's reset state for the bus side, each a single register into a jdet_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.config_hold[*]_reg"]
+to = ["u_ahb.config_copy[*]_reg", "u_ahb.enable_reg"]
+reason = "CTRL and SCALE wait in config_hold, unchanged while the request is high; the core copies them only on the synchronized request (u_ahb.u_config_request_sync) before it acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.status_select[*]_reg"]
+to = ["u_ahb.status_hold[*]_reg"]
+reason = "the register index is set before the status request rises and held until the acknowledge falls; the core samples it only on the synchronized request (u_ahb.u_status_request_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.status_hold[*]_reg"]
+to = ["u_ahb.hrdata[*]_reg"]
+reason = "the snapshot is written once per request and then held; the bus side loads hrdata only on the synchronized acknowledge (u_ahb.u_status_ack_sync)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a word-only register slave ignores the byte address bits and SEQ versus NONSEQ, and write data bits outside the register fields are reserved"

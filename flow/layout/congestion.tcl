@@ -6,7 +6,7 @@ source flow/layout/tree.tcl
 
 read_db $build/5_1_grt.odb
 source flow/tech/tech.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_layer_adjustments
 global_route -allow_congestion
 

@@ -6,7 +6,7 @@ source flow/margins.tcl
 read_db $build/3_3_dpl.odb
 source flow/tech/tech.tcl
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set block [ord::get_db_block]
 set report $reports/4_1_cts.rpt
@@ -306,6 +306,66 @@ dict for {inst root} $sram_roots {
   puts [format "clock of %s from %s beside %s, %.1f um away" [$inst getName] [$parent getName] \
     [[[net_driver $best] getInst] getName] [dbu $best_distance]]
 }
+
+# Registers left on inner nets of the tree
+# The tree builder leaves a far register now and then on a net that drives the next level of
+# buffers, 400 to 800 um from its driver, with a clock-pin slew of 0.57 ns at ss and 0.26 ns
+# at tt against the 150 ps limit. Each such register moves to the nearest leaf of its subtree.
+proc subtree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clkbuf_|dlclkp} $master] || [[$inst getMaster] isBlock]} {
+      incr inner
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$inner == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set leaves [clock_leaves [subtree_root $net]]
+  foreach iterm $registers {
+    lassign [pin_centre $iterm] pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign [pin_centre [net_driver $leaf]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "clock of %s moved from %s to leaf %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [dbu $best_distance]]
+  }
+}
+puts "registers moved off inner tree nets: $moved"
 
 # Port budgets from the built tree
 read_tree_constraints

@@ -9,6 +9,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 set block [ord::get_db_block]
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic. The clock ports get
+# theirs with the tree.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # Repair
 estimate_parasitics -placement
 repair_design

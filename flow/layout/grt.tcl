@@ -6,7 +6,7 @@ source flow/margins.tcl
 read_db $build/4_1_cts.odb
 source flow/tech/tech.tcl
 read_tree_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 set report $reports/5_1_grt.rpt
 file delete $report

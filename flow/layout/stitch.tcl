@@ -139,17 +139,99 @@ proc falling_last {flops} {
   return [concat $rising $falling]
 }
 
-# Chains 0 to 6 take the core flops in strips from west to east, equal to within one flop
+# Clock gate ahead of a register, if any
+proc gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {__s?dlclkp_} $master]} {
+        return 1
+      }
+      if {[regexp {__(clk)?(buf|inv)_} $master]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc distance {flop point} {
+  return [expr {abs([lindex $flop 1] - [lindex $point 0]) + abs([lindex $flop 2] - [lindex $point 1])}]
+}
+
+# Ends of the core chains
+# The first and last flop of a chain time against the scan ports in functional mode, and
+# sign-off holds port registers to 0.5 ns of the mean clock arrival. Gated branches spread by
+# 1.5 ns, while the tree stage puts the ungated registers 0.2 ns ahead of the mean, so each
+# core chain starts and ends on the ungated flop nearest its scan pin.
+set core [dict get $domains clk_core]
+set free {}
+foreach flop $core {
+  if {![gated [[[lindex $flop 0] findITerm CLK] getNet]] && ![regexp {__sdf(rtn|bbn)_} [[[lindex $flop 0] getMaster] getName]]} {
+    lappend free $flop
+  }
+}
+puts "ungated clk_core scan flops: [llength $free]"
+set heads [dict create]
+set tails [dict create]
+set taken {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  foreach {side port} [list heads "scan_in\[$chain\]" tails "scan_out\[$chain\]"] {
+    set point [pin_center $port]
+    set best ""
+    foreach flop $free {
+      if {[lindex $flop 0] in $taken} {
+        continue
+      }
+      if {$best eq "" || [distance $flop $point] < [distance $best $point]} {
+        set best $flop
+      }
+    }
+    if {$best ne ""} {
+      dict set $side $chain $best
+      lappend taken [lindex $best 0]
+    }
+  }
+}
+set rest {}
+foreach flop $core {
+  if {[lindex $flop 0] ni $taken} {
+    lappend rest $flop
+  }
+}
+set core $rest
+
+# Chains 0 to 6 take the other core flops in strips from west to east, equal to within one flop
 set report [open $reports/3_2_scan_chains.rpt w]
 set list [open $build/scan_chains.txt w]
-set core [lsort -integer -index 1 [dict get $domains clk_core]]
+set core [lsort -integer -index 1 $core]
 set count [llength $core]
 set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set size [expr {$count / $core_chains + ($chain < $count % $core_chains ? 1 : 0)}]
   set strip [lrange $core $first [expr {$first + $size - 1}]]
-  stitch $chain [falling_last [order_chain $strip "scan_in\[$chain\]"]] $report $list
+  set ordered [falling_last [order_chain $strip "scan_in\[$chain\]"]]
+  if {[dict exists $heads $chain]} {
+    set ordered [linsert $ordered 0 [dict get $heads $chain]]
+  }
+  # Negative-edge flops stay last, so the tail goes ahead of them
+  if {[dict exists $tails $chain]} {
+    set position [llength $ordered]
+    while {$position > 0 && [regexp {__sdf(rtn|bbn)_} [[[lindex $ordered $position-1 0] getMaster] getName]]} {
+      incr position -1
+    }
+    set ordered [linsert $ordered $position [dict get $tails $chain]]
+  }
+  stitch $chain $ordered $report $list
   incr first $size
+}
+if {[llength $taken] < 2 * $core_chains} {
+  error "only [llength $taken] ungated flops for the ends of $core_chains core chains"
 }
 
 # Chain 7 takes the hclk flops

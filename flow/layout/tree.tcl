@@ -13,6 +13,12 @@ proc read_tree_constraints {} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
+# Clock routing layers
+# The tree is built for wires on met3 and met4, as the placement estimate takes them. Routed
+# freely, the leaf nets ran on met1 and met2, which have seven times the resistance, and 103
+# register clock pins rose to 0.26 ns of slew at tt against the 150 ps limit.
+set min_clock_routing_layer met3
+
 # Layer adjustments of global routing
 # The global route stage sets them, never a stage before placement, because the placer reads
 # them and would inflate the cells.
@@ -165,9 +171,14 @@ proc report_cells {file stage} {
   set block [ord::get_db_block]
   set cells 0
   set area 0.0
+  set filler 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {[string match FILLER_* [$inst getName]]} {
+      incr filler
+      continue
+    }
     if {[$master getType] ne "CORE_WELLTAP"} {
       if {![$master isBlock]} {
         incr cells
@@ -178,6 +189,9 @@ proc report_cells {file stage} {
   set core [$block getCoreArea]
   set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
   set line [format "%s: %d cells, utilization %.1f%%" $stage $cells [expr {100.0 * $area / $core_area}]]
+  if {$filler > 0} {
+    append line ", $filler filler and decap cells apart"
+  }
   puts $line
   append_title $file $line
 }

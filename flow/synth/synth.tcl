@@ -42,7 +42,11 @@ opt -purge
 
 # Clock gates from register enables
 # The test enable is tied low here and joined to scan_en once the design is flat.
-clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# The result port's registers stay ungated. Behind their gate they reached the port 0.57 ns after
+# the mean register arrival at ss, past the 0.5 ns that sign-off allows a port register.
+select -set result_port jdet_output*/w:res_valid jdet_output*/w:res_last jdet_output*/w:res_data %u %u %ci1:+\[Q\] c:* %i
+select -assert-count 34 @result_port
+clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) @result_port %n
 
 # Registers keep their RTL names, with a suffix
 splitnets
@@ -97,8 +101,6 @@ foreach gate [split [string trim $gates] "\n"] {
 }
 
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-
-splitnets -ports
 opt_clean -purge
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 check -assert -mapped

@@ -1,0 +1,74 @@
+# Filler and decap, detailed route and antenna repair
+source flow/layout/load.tcl
+source flow/layout/tree.tcl
+
+read_db $build/5_1_grt.odb
+source flow/tech/tech.tcl
+read_tree_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+set report $reports/5_2_drt.rpt
+file delete $report
+append_title $report "Detailed route of [file tail $build]/5_2_drt.odb\n"
+
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global route"
+}
+
+# Decap and filler
+# They go in before the router, so that it sees their rails and no cell lands beside a wire
+# afterwards. Decaps first, then plain fill for the gaps of one and two sites.
+set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement -prefix FILLER_ $fillers
+global_connect
+check_placement -verbose
+
+# remove_fillers leaves the decaps, which are not of class SPACER
+proc remove_filler_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Detailed route
+# The router's own repair rounds end once the markers stop falling; the stage then fails on any
+# marker left, with its report beside the database.
+set route_args [list -output_drc $reports/5_2_drt_markers.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+
+# Antennas
+# The diodes need room, so the filler comes out for each round. Each round reroutes the nets
+# that got a diode. Repair at global route leaves a few nets to
+# the routed wires, usually the long reset and SRAM address nets.
+set rounds 0
+while {[check_antennas -report_file $reports/5_2_antennas.rpt] > 0 && $rounds < 3} {
+  remove_filler_cells
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  filler_placement -prefix FILLER_ $fillers
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]
+append_title $report "antenna repair rounds after routing: $rounds, nets still over: $antennas"
+
+global_connect
+check_supply
+
+# Markers
+set markers 0
+if {[file exists $reports/5_2_drt_markers.rpt]} {
+  set channel [open $reports/5_2_drt_markers.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+append_title $report "router markers: $markers"
+
+write_stage 5_2_drt
+write_def $build/5_2_drt.def
+if {$markers > 0 || $antennas > 0} {
+  error "detailed route left $markers markers and $antennas antenna nets"
+}
