@@ -94,3 +94,4 @@ clean:
 # Floorplan, scan, power grid and placement
 include flow/layout.mk
 include flow/checks.mk
+include flow/timing.mk

@@ -549,10 +549,38 @@ Scan
 
 Every flop but the synchronizers' is replaced by its scan twin after the
 floorplan, and the chains are stitched by location after global placement.
-In the trial placement chains 0 to 6 hold the ``clk_core`` flops, 1,363 or
-1,364 each, and chain 7 the 82 ``hclk`` flops. ``scan_en`` reaches about 9,800
-pins, so the scan stage gives it a first level of buffers (one per 64 loads)
-before placement.
+Chains 0 to 6 hold the ``clk_core`` flops, 1,373 or 1,374 each, and chain 7
+the 82 ``hclk`` flops. Each core chain starts and ends on the ungated flop
+nearest its scan pin, because the first and last flop time against the scan
+ports in functional mode and must sit near the mean clock arrival like every
+port register. ``scan_en`` reaches about 9,800 pins, so the scan stage gives
+it a first level of buffers (one per 64 loads) before placement.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin drives a ``clkbuf_16``, and every clock gate is made
+``sdlclkp_4`` before the tree is built from ``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``. The SRAM clock pins are taken off for the tree and then hung,
+each through a ``clkbuf_16`` of its own, on the register tree at leaf depth,
+so an SRAM is clocked with the registers that feed it. The tree builder puts
+the ungated registers behind a delay chain to meet the latest gated branch,
+and the chain is shortened until they lie 0.2 ns ahead of the mean, which
+keeps the port registers and SRAMs within the 0.5 ns that sign-off allows.
+A leaf whose registers span more than 200 um is split into groups with a
+buffer each, since a gate with a few registers spread over the die otherwise
+gets a leaf wire of up to 1.2 mm. Clock nets route on met3 and met4, the
+layers for which the tree was built.
+
+The layout stages keep the setup margins of flow/margins.tcl: 0.5 ns at
+placement (ideal clocks), 0.45 ns after the tree, 0.1 ns at global route and
+0.02 ns after extraction, and 0.05 ns of hold from the tree on.
+Decap and fill go in before detailed routing, which then runs until no marker
+is left, with up to three rounds of antenna repair. A last stage extracts the
+routed block with the kit's OpenRCX rules (maximum at ss, minimum at ff) and
+repairs any endpoint short of the margins on the routed database, rerouting
+only the nets of the cells it touched. The GDS is the final DEF merged with
+the kit's cell and SRAM layouts.
 
 Verification
 ------------
@@ -654,3 +682,82 @@ Note that after the 500 idle cycles about 8,900 of the 9,545 ``clk_core``
 flops still hold X. These are datapath registers without reset behind
 closed clock gates, and no control output depends on them while the block
 is idle. All 82 ``hclk`` flops are defined.
+
+Timing checks
+~~~~~~~~~~~~~
+
+Three scripts of our own look at the routed block beside sign-off. They
+read the databases in the results folder as they stand and never rebuild
+them, and each fails when a database, a SPEF or a margin is missing. The
+stage databases are timed as their own stages timed them: placement
+estimates for 3_3_dpl and 4_1_cts, the global-route estimate for 5_1_grt,
+and the final database with its extracted SPEF (maximum RC at ss_100C_1v60,
+minimum at ff_n40C_1v95). All use the flow's SDC, with setup from the test
+pins dropped after the tree. Every SPEF must annotate each net that has a
+load, so a SPEF of another netlist stops the check.
+
+``make rc-correlation`` compares the global-route estimate with extraction.
+It takes the worst setup path of each of the 500 worst endpoints of
+5_1_grt at ss_100C_1v60 and finds the worst path between the same start
+and end pins, with the same transitions, on the final database. The delay
+compared is that of the data path, from the arrival of the clock at the
+launching clock pin to the endpoint, so that clock-to-output delay counts.
+The check passes when every path lies within 5% of its extracted delay and
+the mean error is under 2%. Paths that repair after global route has
+changed are still compared, and up to 25 of the 500 may be missing from
+the final database (their count and names are reported). The same run
+fits the unit resistance and capacitance of met1 to met4, and the
+resistance of each via, to extraction by least squares over every routed
+net: total resistance of a net against its length per layer and via count,
+total capacitance against its length per layer. The fit is printed beside
+the values of flow/tech/rc.tcl for both corners and written as a
+``set_layer_rc`` table beside the report, together with the estimated and
+extracted wire capacitance of the nets by routed length. A candidate table
+can be tried without editing rc.tcl with ``RC_TABLE=file``, which the
+estimates then read after rc.tcl.
+
+``make check-margins`` holds the stage margins of flow/margins.tcl to
+sign-off. It writes the setup slack at ss_100C_1v60 and the hold slack at
+ff_n40C_1v95 of every endpoint at each stage, and counts an endpoint as
+meeting its stage target when its setup slack there is at least the
+stage's setup margin (or, after the tree, its hold slack at least the hold
+margin). No such endpoint may have negative setup or hold slack on the
+final database. The report lists each stage's margin, worst slack and
+count of endpoints that met the target, and names every endpoint that
+breaks the rule. Sign-off does not time setup from ``scan_en``, so a scan
+enable pin that met the placement target is held to its hold slack alone.
+An endpoint that the final database does not time at all fails the check.
+
+``make block-report`` is a report without a pass mark. It gives the
+utilization by class of cell (standard cells, well taps, antenna diodes,
+decap, fill and the SRAMs) over the core, and for each clock and corner
+the insertion delay over the register and SRAM clock pins (least, mean and
+most, each pin taken midway between its early and late arrival, as the
+port budgets take it) with the spread of arrivals. Beside these it gives
+the setup skew at ss_100C_1v60 and the hold skew at ff_n40C_1v95 as
+``report_clock_skew`` counts them between launch and capture of timed
+paths. The setup skew of ``clk_core`` comes from a clock gate's enable
+check, whose clock pin sits early in the tree, so it is much larger than
+the spread of the register arrivals.
+
+The reports are 7_rc_correlation.rpt, 7_margins.rpt and 7_block.rpt under
+``build/jdet/reports``. ``make timing-checks-spoiled`` runs the first two
+on bad inputs and passes only when each is rejected for the right reason:
+
+===================================== ======================================
+bad input                             expected failure
+===================================== ======================================
+both SPEFs with every R and C doubled rc-correlation: mean bias out of
+                                      bounds
+both SPEFs with every R and C doubled check-margins: endpoints that met a
+                                      stage target fail at sign-off
+margin file without the global route  check-margins: no setup margin for
+setup margin                          global route
+===================================== ======================================
+
+On the second full layout the estimate lay +0.55% above extraction on
+average (-2.6% to +5.0%, no path beyond 5%), and the fitted table stays
+within 11% of rc.tcl on every layer, so rc.tcl is kept. On the trial layout
+of the previous netlist, whose clock nets were routed on met1 and met2, the
+mean error had been +4.7%. The estimate gives short nets about 1 fF more
+wire than extraction finds, and long nets about 10% less.

@@ -125,9 +125,9 @@ $(REPORT_DIR)/6_final.rpt: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max
 
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/layout/gds.py
 	@echo "klayout flow/layout/gds.py"
-	@klayout -zz -r flow/layout/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$@.part \
+	@klayout -zz -r flow/layout/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.part.gds \
 	  -rd tech_dir=$(TECH_DIR) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
-	@mv $@.part $@
+	@mv $(RESULTS_DIR)/6_final.part.gds $@
 	@tail -n 1 $(LOG_DIR)/6_gds.log
 
 # Clock-pin slew of the tree at the typical corner

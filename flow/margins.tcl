@@ -25,7 +25,8 @@ set setup_margin(grt) 0.10
 set hold_margin 0.05
 
 # Repair on the routed database
-# Extraction is what sign-off reads, so the repair only needs to clear zero with a little room
-# for the router's changes to the repaired nets.
+# Extraction here uses the rules that sign-off uses, yet on the first routed block sign-off
+# still read two scan-in hold paths 2 ps short where this stage had cleared 0.02 ns, so hold
+# keeps the margin of the earlier stages.
 set setup_margin(eco) 0.02
-set eco_hold_margin 0.02
+set eco_hold_margin 0.05

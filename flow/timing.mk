@@ -65,7 +65,7 @@ block-report:
 # endpoints that met their stage targets below zero at sign-off. A margin file without the
 # global route margin must stop the margin check rather than leave the stage out.
 SPOILED_DIR := $(TIMING_DIR)/spoiled
-SPOIL_FACTOR ?= 1.3
+SPOIL_FACTOR ?= 2.0
 SPOILED := --no-print-directory TIMING_RUN=spoiled SPEF_MAX=$(SPOILED_DIR)/6_final_max.spef \
   SPEF_MIN=$(SPOILED_DIR)/6_final_min.spef RC_TABLE=
 

@@ -367,6 +367,103 @@ foreach net [$block getNets] {
 }
 puts "registers moved off inner tree nets: $moved"
 
+# Wide leaves
+# A clock gate with a few registers spread over the die gets a tree of one or two levels whose
+# leaf wire runs up to 1.2 mm. Routed, such leaves gave up to 0.26 ns of slew at tt against
+# the 150 ps limit. The registers of a leaf that spans more than 200 um are split into groups
+# at most 100 um from their first member, and every group but the one nearest the leaf buffer
+# gets a buffer of its own, fed from the leaf buffer's input, so it keeps the same depth.
+proc leaf_groups {iterms limit} {
+  set groups {}
+  foreach iterm [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 0] - [lindex [pin_centre $b] 0]}}}} $iterms] {
+    lassign [pin_centre $iterm] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lset groups $index 1 end+1 $iterm
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 1}]
+}
+
+set leaf_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {__clkbuf_|dlclkp} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      incr other
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$other > 0 || [llength $registers] < 2} {
+    continue
+  }
+  set xs [lmap iterm $registers {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $registers {lindex [pin_centre $iterm] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [um 200]} {
+    continue
+  }
+  set groups [leaf_groups $registers [um 100]]
+  lassign [pin_centre $driver] driver_x driver_y
+  set nearest 0
+  set nearest_distance -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [pin_centre [lindex $groups $index 0]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set group [lindex $groups $index]
+    incr split
+    set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_split_$split]
+    set leaf [odb::dbNet_create $block clknet_split_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [pin_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "groups of wide leaves given a buffer of their own: $split"
+
 # Port budgets from the built tree
 read_tree_constraints
 estimate_parasitics -placement

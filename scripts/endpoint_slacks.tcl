@@ -1,0 +1,30 @@
+# Setup slack at ss and hold slack at ff of every endpoint of one stage, in ns
+source scripts/timing_stage.tcl
+
+set stage $::env(STAGE)
+load_stage $stage
+
+set setup [endpoint_slacks max ss_100C_1v60]
+set hold [endpoint_slacks min ff_n40C_1v95]
+if {[dict size $setup] == 0 || [dict size $hold] == 0} {
+  error "$stage: no timed endpoints"
+}
+
+# Hold before the tree is left out, because ideal clocks make it meaningless
+set pins [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]
+set channel [open $::env(SLACK_FILE).part w]
+puts $channel "# endpoint\tsetup ss_100C_1v60\thold ff_n40C_1v95 ($stage)"
+foreach pin $pins {
+  set values {}
+  foreach {paths timed} [list $setup 1 $hold [expr {$stage ne "place"}]] {
+    if {$timed && [dict exists $paths $pin]} {
+      lappend values [format %.4f [dict get $paths $pin]]
+    } else {
+      lappend values -
+    }
+  }
+  puts $channel [join [concat [list $pin] $values] "\t"]
+}
+close $channel
+file rename -force $::env(SLACK_FILE).part $::env(SLACK_FILE)
+puts "$stage: [dict size $setup] setup and [dict size $hold] hold endpoints"
