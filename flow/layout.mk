@@ -10,7 +10,7 @@ run_stage = @echo "openroad $(1)"; mkdir -p $(LOG_DIR) $(REPORT_DIR); \
   $(OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }; \
   grep -h "^stage .* took" $(LOG_DIR)/$(2).log || true
 
-.PHONY: floorplan scan pdn gpl stitch place cts grt drt eco final gds layout-ci layout-image congestion-image clock-tt check-floorplan check-floorplan-spoiled
+.PHONY: floorplan scan pdn gpl stitch place cts grt drt eco final gds routed-image layout-ci layout-image congestion-image clock-tt check-floorplan check-floorplan-spoiled
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 scan: $(RESULTS_DIR)/2_2_scan.odb
@@ -170,3 +170,10 @@ check-floorplan-spoiled: $(RESULTS_DIR)/3_3_dpl.odb
 	  grep -h "^FAIL" $(LOG_DIR)/check_floorplan_$$spoil.log || \
 	    { echo "check_floorplan stopped without a failed target"; exit 1; }; \
 	done
+
+# Picture of the routed block
+routed-image: $(REPORT_DIR)/6_final.png
+
+$(REPORT_DIR)/6_final.png: $(RESULTS_DIR)/6_final.gds flow/layout/routed_image.py
+	@echo "klayout flow/layout/routed_image.py"
+	@klayout -zz -r flow/layout/routed_image.py -rd gds_file=$< -rd png_file=$@

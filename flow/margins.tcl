@@ -25,8 +25,9 @@ set setup_margin(grt) 0.10
 set hold_margin 0.05
 
 # Repair on the routed database
-# Extraction here uses the rules that sign-off uses, yet on the first routed block sign-off
-# still read two scan-in hold paths 2 ps short where this stage had cleared 0.02 ns, so hold
-# keeps the margin of the earlier stages.
+# The stage repairs only when extracted slack is negative, and then to these targets. Its
+# extraction uses the rules that sign-off uses, yet on the second full layout sign-off still
+# read two scan-in hold paths 2 ps short where this stage had cleared 0.02 ns, so hold keeps
+# the margin of the earlier stages.
 set setup_margin(eco) 0.02
 set eco_hold_margin 0.05

@@ -19,8 +19,11 @@ report_slack $report "routed"
 
 set setup [expr {[sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max] * 1e9}]
 set hold [expr {[sta::worst_slack_scene [sta::find_scene ff_n40C_1v95] min] * 1e9}]
-if {$setup >= $setup_margin(eco) && $hold >= $eco_hold_margin} {
-  append_title $report "no repair: setup and hold keep the ECO margins"
+# The repair runs only on a real miss. On the third full layout a repair of 24 hold endpoints
+# that met zero but not the margin left the incremental route with 10 shorts that it could not
+# clear, and the router found no access to an untouched flop's reset pin (DRT-1231).
+if {$setup >= 0 && $hold >= 0} {
+  append_title $report "no repair: setup and hold are met with extracted parasitics"
   write_stage 5_3_eco
   exit
 }
@@ -58,13 +61,28 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep two sites clear on either side. Abutting a routed flop, a new hold
+# buffer left the router no access to the flop's reset pin (DRT-1231).
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" && ![[$inst getMaster] isBlock]
+      && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    lappend moving [$inst getName]
+  }
+}
+if {[llength $moving] > 0} {
+  set_placement_padding -instances [get_cells $moving] -left 2 -right 2
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# The padding only keeps new cells off the tie cells. The filler may abut them, as after the
-# first route, and the placement check would count that against it.
+# The padding only keeps new cells apart while they are placed. The filler may abut them, and
+# the placement check would count that against it.
+if {[llength $moving] > 0} {
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
 # Wires of every net whose pins changed or moved are routed again
@@ -95,11 +113,45 @@ append_title $report "cells new, resized or moved: $changed, nets rerouted: [dic
 
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-detailed_route -output_drc $reports/5_3_eco_markers.rpt -verbose 1
+# The router can stop on a pin it finds no access to (DRT-1231), on a net that the repair did
+# not touch. The wires of that cell's nets are then removed as well, and routing starts again.
+proc route_eco {} {
+  global reports
+  for {set round 1} {$round <= 5} {incr round} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_markers.rpt -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} "$text $message" -> pin]} {
+      error $message
+    }
+    set name [string range $pin 0 [string last / $pin]-1]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "router found no access to $pin, and no cell $name"
+    }
+    puts "round $round: no access to $pin, rerouting the nets of $name"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route of the repair failed five times"
+}
+
+route_eco
 set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-  detailed_route -output_drc $reports/5_3_eco_markers.rpt -verbose 1
+  route_eco
   set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
 }
 filler_placement -prefix FILLER_ $fillers

@@ -29,6 +29,15 @@ read_liberty -lib $sram_lib
 read_slang --threads $::env(THREADS) --top jdet --keep-hierarchy --ignore-assertions {*}[lsort [glob $::env(RTL_DIR)/*.sv]]
 hierarchy -check -top jdet
 
+# Register arrays become flops word by word
+# Left to synth, the memory passes widened arrays such as the ACS state registers into words
+# of four elements, so flops were named best_index[1][0..23] for best_index[4..7], and the
+# comparison of the final netlist with the RTL paired the wrong registers.
+yosys proc
+opt_clean
+memory -nomap -nowiden
+memory_map
+
 # Coarse synthesis, by module
 # The units stay separate modules through optimisation, so equal registers in the eight
 # jdet_lane copies are never merged. FSM recoding is off to keep state registers by name.
