@@ -667,19 +667,19 @@ chain list missing                               the check stops with an
                                                  and ``res_last`` unknown
 ================================================ ===========================
 
-On the netlist written from the global-route database both checks pass:
+On the final netlist of the layout ``full-pass-4`` both checks pass:
 
 ============ ========================================== ============
 check        result                                     run time
 ============ ========================================== ============
-scan shift   chains 0 to 6 of 1,363 or 1,364 flops and  about 3 min
-             chain 7 of 82 flops, 2,828 cycles, no
+scan shift   chains 0 to 6 of 1,373 or 1,374 flops and  about 3 min
+             chain 7 of 82 flops, 2,848 cycles, no
              mismatch
 xcheck       775 samples, no unknown control output      about 8 s
 ============ ========================================== ============
 
 Note that after the 500 idle cycles about 8,900 of the 9,545 ``clk_core``
-flops still hold X. These are datapath registers without reset behind
+flops of the previous netlist still held X. These are datapath registers without reset behind
 closed clock gates, and no control output depends on them while the block
 is idle. All 82 ``hclk`` flops are defined.
 
@@ -757,7 +757,8 @@ setup margin                          global route
 
 On the second full layout the estimate lay +0.55% above extraction on
 average (-2.6% to +5.0%, no path beyond 5%), and the fitted table stays
-within 11% of rc.tcl on every layer, so rc.tcl is kept. On the trial layout
-of the previous netlist, whose clock nets were routed on met1 and met2, the
-mean error had been +4.7%. The estimate gives short nets about 1 fF more
-wire than extraction finds, and long nets about 10% less.
+within 11% of rc.tcl on every layer, so rc.tcl is kept. On the layout
+``full-pass-4`` the check fails: the estimate lies +4.56% above extraction
+(190 paths beyond 5%), because the global routes give each net about 2 fF
+more wire than the detailed route uses, while the per-layer fit again
+agrees with rc.tcl. The run record "First full pass" has the figures.

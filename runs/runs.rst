@@ -15,9 +15,18 @@ trial-placement   placement    0.000    0.000   -0.477   n/a        n/a   44.87%
 tree-trial-1      clock tree   -5.97    -630    -0.76    n/a        n/a   n/a
 route-trial-4     clock tree   +0.445   0.000   +0.045   n/a        n/a   47.6%, 59,310 cells
 route-trial-4     global route +0.107   0.000   +0.044   0          n/a   48.1%, 62,748 cells
+route-trial-5     routed       +0.653   0.000   +0.023   0          0     48.1%
+full-pass-2       global route +0.068   0.000   +0.048   0          n/a   48.3%, 65,643 cells
+full-pass-2       routed       +0.426   0.000   +0.029   0          0     48.3%, 65,712 cells
+full-pass-4       global route +0.045   0.000   +0.048   0          n/a   48.2%, 64,187 cells
+full-pass-4       routed       +0.656   0.000   +0.029   0          0     48.2%, 64,410 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95,
-after repair, with propagated clocks. ``first-synthesis`` excludes the unbuffered reset net, which reads -15.4 ns
+after repair, with propagated clocks; routed rows use the flow's extraction
+and DRC is the count of sign-off's DRC run. ``route-trial-5`` routes the
+netlist of ``route-trial-4``; the ``full-pass`` runs are recorded in the
+run record "First full pass", and sign-off keeps its own figures of
+``full-pass-4`` in its record file (runs/signoff.csv). ``first-synthesis`` excludes the unbuffered reset net, which reads -15.4 ns
 before placement buffers it. Hold before the clock tree is not a result and
 is listed only to show what hold repair faces.

@@ -54,10 +54,11 @@ reason = "the SRAM Liberty's 0.04 ns input slew limit is below what any kit buff
 
 # Feed points where the chip grid meets the block's met5 straps at the west and east die
 # edges, one at each end of every strap. Written by flow/layout/pdn.tcl into
-# build/jdet/reports/2_3_power_sources.toml and copied here.
+# build/jdet/reports/2_3_power_sources.toml and copied here; the east points move with the
+# outline, which follows the synthesized cell area, so they are copied again after synthesis.
 [power]
-sources.VDD = [["met5", 1.60, 1629.28], ["met5", 2680.66, 1629.28], ["met5", 1.60, 1574.88], ["met5", 2680.66, 1574.88], ["met5", 1.60, 1520.48], ["met5", 2680.66, 1520.48], ["met5", 1.60, 1466.08], ["met5", 2680.66, 1466.08], ["met5", 1.60, 1411.68], ["met5", 2680.66, 1411.68], ["met5", 1.60, 1357.28], ["met5", 2680.66, 1357.28], ["met5", 1.60, 1302.88], ["met5", 2680.66, 1302.88], ["met5", 1.60, 1248.48], ["met5", 2680.66, 1248.48], ["met5", 1.60, 1194.08], ["met5", 2680.66, 1194.08], ["met5", 1.60, 1139.68], ["met5", 2680.66, 1139.68], ["met5", 1.60, 1085.28], ["met5", 2680.66, 1085.28], ["met5", 1.60, 1030.88], ["met5", 2680.66, 1030.88], ["met5", 1.60, 976.48], ["met5", 2680.66, 976.48], ["met5", 1.60, 922.08], ["met5", 2680.66, 922.08], ["met5", 1.60, 867.68], ["met5", 2680.66, 867.68], ["met5", 1.60, 813.28], ["met5", 2680.66, 813.28], ["met5", 1.60, 758.88], ["met5", 2680.66, 758.88], ["met5", 1.60, 704.48], ["met5", 2680.66, 704.48], ["met5", 1.60, 650.08], ["met5", 2680.66, 650.08], ["met5", 1.60, 595.68], ["met5", 2680.66, 595.68], ["met5", 1.60, 541.28], ["met5", 2680.66, 541.28], ["met5", 1.60, 486.88], ["met5", 2680.66, 486.88], ["met5", 1.60, 432.48], ["met5", 2680.66, 432.48], ["met5", 1.60, 378.08], ["met5", 2680.66, 378.08], ["met5", 1.60, 323.68], ["met5", 2680.66, 323.68], ["met5", 1.60, 269.28], ["met5", 2680.66, 269.28], ["met5", 1.60, 214.88], ["met5", 2680.66, 214.88], ["met5", 1.60, 160.48], ["met5", 2680.66, 160.48], ["met5", 1.60, 106.08], ["met5", 2680.66, 106.08], ["met5", 1.60, 51.68], ["met5", 2680.66, 51.68]]
-sources.VSS = [["met5", 1.60, 1656.48], ["met5", 2680.66, 1656.48], ["met5", 1.60, 1602.08], ["met5", 2680.66, 1602.08], ["met5", 1.60, 1547.68], ["met5", 2680.66, 1547.68], ["met5", 1.60, 1493.28], ["met5", 2680.66, 1493.28], ["met5", 1.60, 1438.88], ["met5", 2680.66, 1438.88], ["met5", 1.60, 1384.48], ["met5", 2680.66, 1384.48], ["met5", 1.60, 1330.08], ["met5", 2680.66, 1330.08], ["met5", 1.60, 1275.68], ["met5", 2680.66, 1275.68], ["met5", 1.60, 1221.28], ["met5", 2680.66, 1221.28], ["met5", 1.60, 1166.88], ["met5", 2680.66, 1166.88], ["met5", 1.60, 1112.48], ["met5", 2680.66, 1112.48], ["met5", 1.60, 1058.08], ["met5", 2680.66, 1058.08], ["met5", 1.60, 1003.68], ["met5", 2680.66, 1003.68], ["met5", 1.60, 949.28], ["met5", 2680.66, 949.28], ["met5", 1.60, 894.88], ["met5", 2680.66, 894.88], ["met5", 1.60, 840.48], ["met5", 2680.66, 840.48], ["met5", 1.60, 786.08], ["met5", 2680.66, 786.08], ["met5", 1.60, 731.68], ["met5", 2680.66, 731.68], ["met5", 1.60, 677.28], ["met5", 2680.66, 677.28], ["met5", 1.60, 622.88], ["met5", 2680.66, 622.88], ["met5", 1.60, 568.48], ["met5", 2680.66, 568.48], ["met5", 1.60, 514.08], ["met5", 2680.66, 514.08], ["met5", 1.60, 459.68], ["met5", 2680.66, 459.68], ["met5", 1.60, 405.28], ["met5", 2680.66, 405.28], ["met5", 1.60, 350.88], ["met5", 2680.66, 350.88], ["met5", 1.60, 296.48], ["met5", 2680.66, 296.48], ["met5", 1.60, 242.08], ["met5", 2680.66, 242.08], ["met5", 1.60, 187.68], ["met5", 2680.66, 187.68], ["met5", 1.60, 133.28], ["met5", 2680.66, 133.28], ["met5", 1.60, 78.88], ["met5", 2680.66, 78.88], ["met5", 1.60, 24.48], ["met5", 2680.66, 24.48]]
+sources.VDD = [["met5", 1.60, 1629.28], ["met5", 2677.44, 1629.28], ["met5", 1.60, 1574.88], ["met5", 2677.44, 1574.88], ["met5", 1.60, 1520.48], ["met5", 2677.44, 1520.48], ["met5", 1.60, 1466.08], ["met5", 2677.44, 1466.08], ["met5", 1.60, 1411.68], ["met5", 2677.44, 1411.68], ["met5", 1.60, 1357.28], ["met5", 2677.44, 1357.28], ["met5", 1.60, 1302.88], ["met5", 2677.44, 1302.88], ["met5", 1.60, 1248.48], ["met5", 2677.44, 1248.48], ["met5", 1.60, 1194.08], ["met5", 2677.44, 1194.08], ["met5", 1.60, 1139.68], ["met5", 2677.44, 1139.68], ["met5", 1.60, 1085.28], ["met5", 2677.44, 1085.28], ["met5", 1.60, 1030.88], ["met5", 2677.44, 1030.88], ["met5", 1.60, 976.48], ["met5", 2677.44, 976.48], ["met5", 1.60, 922.08], ["met5", 2677.44, 922.08], ["met5", 1.60, 867.68], ["met5", 2677.44, 867.68], ["met5", 1.60, 813.28], ["met5", 2677.44, 813.28], ["met5", 1.60, 758.88], ["met5", 2677.44, 758.88], ["met5", 1.60, 704.48], ["met5", 2677.44, 704.48], ["met5", 1.60, 650.08], ["met5", 2677.44, 650.08], ["met5", 1.60, 595.68], ["met5", 2677.44, 595.68], ["met5", 1.60, 541.28], ["met5", 2677.44, 541.28], ["met5", 1.60, 486.88], ["met5", 2677.44, 486.88], ["met5", 1.60, 432.48], ["met5", 2677.44, 432.48], ["met5", 1.60, 378.08], ["met5", 2677.44, 378.08], ["met5", 1.60, 323.68], ["met5", 2677.44, 323.68], ["met5", 1.60, 269.28], ["met5", 2677.44, 269.28], ["met5", 1.60, 214.88], ["met5", 2677.44, 214.88], ["met5", 1.60, 160.48], ["met5", 2677.44, 160.48], ["met5", 1.60, 106.08], ["met5", 2677.44, 106.08], ["met5", 1.60, 51.68], ["met5", 2677.44, 51.68]]
+sources.VSS = [["met5", 1.60, 1656.48], ["met5", 2677.44, 1656.48], ["met5", 1.60, 1602.08], ["met5", 2677.44, 1602.08], ["met5", 1.60, 1547.68], ["met5", 2677.44, 1547.68], ["met5", 1.60, 1493.28], ["met5", 2677.44, 1493.28], ["met5", 1.60, 1438.88], ["met5", 2677.44, 1438.88], ["met5", 1.60, 1384.48], ["met5", 2677.44, 1384.48], ["met5", 1.60, 1330.08], ["met5", 2677.44, 1330.08], ["met5", 1.60, 1275.68], ["met5", 2677.44, 1275.68], ["met5", 1.60, 1221.28], ["met5", 2677.44, 1221.28], ["met5", 1.60, 1166.88], ["met5", 2677.44, 1166.88], ["met5", 1.60, 1112.48], ["met5", 2677.44, 1112.48], ["met5", 1.60, 1058.08], ["met5", 2677.44, 1058.08], ["met5", 1.60, 1003.68], ["met5", 2677.44, 1003.68], ["met5", 1.60, 949.28], ["met5", 2677.44, 949.28], ["met5", 1.60, 894.88], ["met5", 2677.44, 894.88], ["met5", 1.60, 840.48], ["met5", 2677.44, 840.48], ["met5", 1.60, 786.08], ["met5", 2677.44, 786.08], ["met5", 1.60, 731.68], ["met5", 2677.44, 731.68], ["met5", 1.60, 677.28], ["met5", 2677.44, 677.28], ["met5", 1.60, 622.88], ["met5", 2677.44, 622.88], ["met5", 1.60, 568.48], ["met5", 2677.44, 568.48], ["met5", 1.60, 514.08], ["met5", 2677.44, 514.08], ["met5", 1.60, 459.68], ["met5", 2677.44, 459.68], ["met5", 1.60, 405.28], ["met5", 2677.44, 405.28], ["met5", 1.60, 350.88], ["met5", 2677.44, 350.88], ["met5", 1.60, 296.48], ["met5", 2677.44, 296.48], ["met5", 1.60, 242.08], ["met5", 2677.44, 242.08], ["met5", 1.60, 187.68], ["met5", 2677.44, 187.68], ["met5", 1.60, 133.28], ["met5", 2677.44, 133.28], ["met5", 1.60, 78.88], ["met5", 2677.44, 78.88], ["met5", 1.60, 24.48], ["met5", 2677.44, 24.48]]
 
 # Clock-domain crossings
 # clk_core and hclk are asynchronous. Configuration and status each cross by a four-phase
