@@ -153,4 +153,40 @@ a detour that the estimate does not explain, so it is not adopted. The
 estimate errs on the slow side, and the margin check shows that no
 endpoint was hurt.
 
-@SIGNOFF@
+The full sign-off run of this layout (``signoff run signoff/jdet.toml -j 8
+--record``, about 29 minutes, DRC the longest at 25) ended::
+
+    SIGNOFF OPEN jdet (not signed off): 28 passed; open: rtl; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+    OPEN  rtl  5 of 6 items passed
+        fail registers: 3 of 9775 registers' next states differ from the RTL:
+        u_estimator.carry_row[43], u_estimator.sum_row[42], u_estimator.sum_row[43]
+
+============================ ===================================================
+figure (sign-off)            value
+============================ ===================================================
+setup slack                  +0.656 ns (ss), +3.052 (tt), +3.960 (ff)
+hold slack                   +0.013 ns (tt), +0.029 (ff), +0.110 (ss)
+clock-pin slew at tt         140.7 ps
+port registers from mean     0.402 ns
+clock latency, skew (ss)     5.84 ns, 1.21 ns spread
+cells                        57,115 synthesized, 64,410 placed
+die                          2,679.04 x 1,675.52 um
+power                        85.1 mW (test=workload, tt)
+IR drop                      0.36% VDD, 0.30% VSS
+DRC, router markers          0, 0
+wire length                  2.86 m
+============================ ===================================================
+
+The three registers are the top bits of the estimator's carry-save rows.
+Their next state reads bits 41 to 43 of the Booth products ``product0``
+and ``product1``, flops that synthesis removed as redundant with the
+product's lower bits (the comparison lists them as RTL registers without a
+partner). The comparison starts them at random values of their own, and
+from such a start, which the design cannot reach, the RTL's rows differ
+from the netlist's. The
+bench passes on the final netlist and equivalence with synthesis holds. The
+cure, registering the products 41 bits wide, is an RTL change and waits
+until the RTL is reopened. The item is in signoff/pending, with the RC
+correlation and the ECO's incremental route.
