@@ -541,8 +541,9 @@ straps cross the SRAMs and join their met4 rings (``vccd1``, ``vssd1``). The
 supplies ``VDD`` and ``VSS`` come out as met5 pins on the west and east die
 edges, where the chip grid meets the block. At an assumed 150 mW for the
 block, with each SRAM drawing 6 mW, the estimate of static drop is 8 mV
-(0.45%) per rail against the limit of 3%. The figure at sign-off comes from
-the routed design and the workload's power.
+(0.45%) per rail against the limit of 3%. Sign-off of the layout
+``full-pass-4``, fed only at the met5 edge points with the workload's 85 mW,
+read 0.36% on ``VDD`` and 0.30% on ``VSS``.
 
 Scan
 ~~~~
@@ -577,9 +578,11 @@ placement (ideal clocks), 0.45 ns after the tree, 0.1 ns at global route and
 0.02 ns after extraction, and 0.05 ns of hold from the tree on.
 Decap and fill go in before detailed routing, which then runs until no marker
 is left, with up to three rounds of antenna repair. A last stage extracts the
-routed block with the kit's OpenRCX rules (maximum at ss, minimum at ff) and
-repairs any endpoint short of the margins on the routed database, rerouting
-only the nets of the cells it touched. The GDS is the final DEF merged with
+routed block with the kit's OpenRCX rules (maximum at ss, minimum at ff).
+When an endpoint has negative slack there, it repairs the routed database to
+the margins and reroutes only the nets of the cells it touched. On the
+layout ``full-pass-4`` no slack was negative, and a repair to the hold margin
+alone had left the incremental route with shorts it could not clear. The GDS is the final DEF merged with
 the kit's cell and SRAM layouts.
 
 Verification
