@@ -4,7 +4,8 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof bench early signoff signoff-layout
+.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bench early signoff \
+    signoff-layout
 
 all: synth
 
@@ -82,12 +83,26 @@ booth-proof:
 	  echo "booth-proof passed a varying bit"; exit 1; fi
 	@echo "booth-proof: constant bits proved, spoiled proof failed"
 
-test: model-test booth-proof bench ci-flow early check-floorplan check-floorplan-spoiled
+# Mutants that change no output: the estimator's clip test with bit 5 inverted, and the tables'
+# load ignored in loaded. Each has a spoiled proof that must fail.
+clip-proof:
+	$(YOSYS) -c tests/formal/estimator_clip.tcl
+	@if SPOIL=1 $(YOSYS) -c tests/formal/estimator_clip.tcl > /dev/null 2>&1; then \
+	  echo "clip-proof passed a compare that moves values across the limit"; exit 1; fi
+	@echo "clip-proof: clip test proved unchanged, spoiled proof failed"
+
+load-proof:
+	$(YOSYS) -c tests/formal/table_load.tcl
+	@if SPOIL=1 $(YOSYS) -c tests/formal/table_load.tcl > /dev/null 2>&1; then \
+	  echo "load-proof passed a load from outside the sequencer"; exit 1; fi
+	@echo "load-proof: load never meets the end of a load, spoiled proof failed"
+
+test: model-test booth-proof clip-proof load-proof bench ci-flow early check-floorplan check-floorplan-spoiled
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
-OWN_CHECKS := booth-proof scan-shift xcheck rc-correlation check-margins block-report check-views
+OWN_CHECKS := booth-proof clip-proof load-proof scan-shift xcheck rc-correlation check-margins block-report check-views
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 

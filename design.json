@@ -61,7 +61,9 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=workload"
+      "+test=workload",
+      "+test=drops",
+      "+test=disable"
     ]
   },
   "spec": "doc/spec.rst",
