@@ -91,9 +91,13 @@ $(RESULTS_DIR)/5_2_drt.odb: $(HASH_DIR)/drt.sha256
 	$(call run_stage,flow/layout/drt.tcl,5_2_drt)
 
 # Extraction of a routed database, $(1) its stage name
+EXTRACT_RULES := $(foreach side,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(side).calibre)
 define extract_rule
-$(RESULTS_DIR)/$(1)_max.spef $(RESULTS_DIR)/$(1)_nom.spef $(RESULTS_DIR)/$(1)_min.spef &: $(RESULTS_DIR)/$(1).odb \
-    flow/layout/extract.tcl
+$(HASH_DIR)/extract_$(1).sha256: flow/layout/extract.tcl flow/layout/load.tcl flow/tech/tech.tcl $(RESULTS_DIR)/$(1).odb \
+    $(EXTRACT_RULES) FORCE
+	$$(call hash_inputs)
+
+$(RESULTS_DIR)/$(1)_max.spef $(RESULTS_DIR)/$(1)_nom.spef $(RESULTS_DIR)/$(1)_min.spef &: $(HASH_DIR)/extract_$(1).sha256
 	@echo "openroad flow/layout/extract.tcl $(1)"
 	@EXTRACT_DB=$(1) $(OPENROAD) flow/layout/extract.tcl > $(LOG_DIR)/$(1)_extract.log 2>&1 || \
 	  { tail -n 20 $(LOG_DIR)/$(1)_extract.log; exit 1; }
@@ -120,12 +124,19 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final_pg.v 
     $(HASH_DIR)/views.sha256
 	$(call run_stage,flow/layout/views.tcl,6_final_views)
 
-$(REPORT_DIR)/6_final.rpt: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max.spef flow/layout/final.tcl \
-    $(ROUTE_COMMON)
+$(HASH_DIR)/final_report.sha256: flow/layout/final.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/6_final.odb \
+    $(RESULTS_DIR)/6_final_max.spef $(RESULTS_DIR)/6_final_nom.spef $(RESULTS_DIR)/6_final_min.spef FORCE
+	$(call hash_inputs)
+
+$(REPORT_DIR)/6_final.rpt: $(HASH_DIR)/final_report.sha256
 	$(call run_stage,flow/layout/final.tcl,6_final)
 	@head -n 12 $@
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/layout/gds.py
+$(HASH_DIR)/gds.sha256: flow/layout/gds.py $(RESULTS_DIR)/6_final.def $(TECH_DIR)/$(SRAM).lef \
+    $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef FORCE
+	$(call hash_inputs)
+
+$(RESULTS_DIR)/6_final.gds: $(HASH_DIR)/gds.sha256
 	@echo "klayout flow/layout/gds.py"
 	@klayout -zz -r flow/layout/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.part.gds \
 	  -rd tech_dir=$(TECH_DIR) > $(LOG_DIR)/6_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_gds.log; exit 1; }
