@@ -120,3 +120,4 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/timing.mk
 include flow/views.mk
+include flow/trial.mk

@@ -40,7 +40,7 @@ final views       ``make final``          flow/layout/views.tcl,        6_final.
                                           extract.tcl, final.tcl        _max, _nom and _min.spef,
                                                                         6_final.rpt
 GDS               ``make gds``            flow/layout/gds.py            6_final.gds
-hand-off views    ``make views``          flow/layout/abstract.tcl,     views/jdet.lef, six Liberty
+hand-off views    ``make views``          flow/layout/abstract.tcl,     views/jdet.lef, twelve Liberty
                                           liberty.tcl, sdc_views.tcl    models, jdet_func.sdc and
                                                                         jdet_shift.sdc
 ================= ======================= ============================= ===================================
@@ -59,30 +59,39 @@ rerouted 30 nets, which raised the worst hold from +0.036 to +0.050 ns at
 ff and from +0.047 to +0.070 ns at tt. It left no router marker and no
 antenna net, and the second pass found nothing to repair (5_3_eco.rpt).
 
-``make views`` writes the abstract LEF and a Liberty model of each mode
-(func and shift) at each corner into build/jdet/views, and also the flat
-SDC of each mode. Each model is written in a session of its own with only
-its corner loaded. The LEF and the six Liberty files are committed in
-views/. ``make check-views`` reads them back: the LEF into OpenROAD, and
-each model in a wrapper timed against the flat database at its corner,
-which must agree within 0.010 ns. On ``full-pass-7`` the largest
-difference was 0.0048 ns, at ss.
+``make views`` writes the abstract LEF, a late and an early Liberty model
+of each mode (func and shift) at each corner into build/jdet/views, and
+also the flat SDC of each mode. Each pair of models is written in a session
+of its own with only its corner loaded. write_timing_model gives the arcs
+and tables, and every delay and constraint value is then replaced by the
+block's own timing with the mode's derates. The same search without
+derates gives back the writer's constraint and clock tree arcs within
+0.00001 ns, which the script checks. The LEF and the twelve Liberty files
+are committed in views/. ``make check-views`` reads them back: the LEF into
+OpenROAD, with its antenna figures, and each pair of models in a wrapper
+with the mode SDC (flow/chip_sdc.tcl), timed against the flat database
+with the same SDC at its corner. Every port's setup and hold slack must
+agree within 0.010 ns. The largest difference on ``full-pass-7`` is given
+in the run record "Views with the block's sign-off timing".
 
 Every stage has a hash file of its inputs (scripts, netlist or database,
 kit views, constraints and the listed settings), and make reruns a stage
 only when that content changes, so a fresh checkout beside an existing
-build folder redoes nothing. ``BUILD_DIR`` moves the whole build and
+build folder redoes nothing. Up to release 1.0 extraction, the final
+report and the GDS were redone on file dates, which on a fresh checkout
+reran extraction and, through the date line of the SPEF, the ECO stage. ``BUILD_DIR`` moves the whole build and
 ``THREADS`` sets the thread count of every tool (8 by default).
 
 Two targets run the flow as a whole:
 
 - ``make test`` is the landing check that CI runs: the model self-test,
-  the proof of the estimator's constant Booth bits (``booth-proof``),
+  the proofs of the estimator's constant Booth bits and of two mutants
+  (``booth-proof``, ``clip-proof``, ``load-proof``),
   sign-off's checks of the design and the testbench, the flow through
   detailed placement, ``signoff run --early`` on the placed database, and
   the floorplan and scan check with its spoiled copies.
 - ``make signoff`` builds the block from a clean checkout to the GDS and
-  the hand-off views, runs the flow's own checks (``booth-proof``,
+  the hand-off views, runs the flow's own checks (the three proofs,
   ``scan-shift``, ``xcheck``, ``rc-correlation``, ``check-margins``,
   ``block-report``, ``check-views``) and then ``signoff run
   signoff/jdet.toml``. Every part runs, and the target fails if any part

@@ -270,10 +270,11 @@ open by ``scan_en``.
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and
 times no path from them, so the tester must change them only while the
 clocks are stopped, or allow them one 50 ns period to settle. ``scan_en``
-reaches about 9,900 pins through a buffer tree, and on the final database
-of ``full-pass-4`` its last load switches 4.9 ns after the pin at ss
-(``test_mode`` reaches the core flops' reset in 4.7 ns). These two delays
-have not been measured on ``full-pass-7``. Capture (``scan_en``
+reaches 9,918 scan enable pins through a buffer tree. On the final
+database of ``full-pass-7`` at ss without derates, its last load switches
+4.18 ns after the pin (``u_estimator.lower_im[13][9]_reg``), and
+``test_mode`` reaches the last core flop's reset 4.76 ns after the pin
+(``u_ahb.core_reset_state_reg``). Capture (``scan_en``
 low, ``test_mode`` high) is not a separate timed mode. Its paths are those
 of the functional mode, which is timed at 80 MHz, except the reset, which
 shift mode times from the pin.
@@ -357,12 +358,11 @@ view                              file                                      comm
 ================================= ========================================= ==========
 GDS                               build/jdet/6_final.gds                    no
 abstract LEF                      views/jdet.lef                            yes
-Liberty, func mode, per corner    views/jdet_func_ss_100C_1v60.lib,         yes
-                                  jdet_func_tt_025C_1v80.lib,
-                                  jdet_func_ff_n40C_1v95.lib
-Liberty, shift mode, per corner   views/jdet_shift_ss_100C_1v60.lib,        yes
-                                  jdet_shift_tt_025C_1v80.lib,
-                                  jdet_shift_ff_n40C_1v95.lib
+Liberty, func mode, per corner    views/jdet_func_CORNER_late.lib and       yes
+                                  jdet_func_CORNER_early.lib, CORNER
+                                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+Liberty, shift mode, per corner   views/jdet_shift_CORNER_late.lib and      yes
+                                  jdet_shift_CORNER_early.lib
 netlist                           build/jdet/6_final.v                      no
 netlist with supply pins          build/jdet/6_final_pg.v                   no
 SPEF per corner                   build/jdet/6_final_max.spef (ss),         no
@@ -375,13 +375,86 @@ SDC per mode, flat                build/jdet/views/jdet_func.sdc,           no
 The abstract LEF gives the outline, every signal pin on its edge and
 layer, ``VDD`` and ``VSS`` as their 30 and 31 met5 straps from the west to
 the east die edge, and obstructions over the whole die on li1 to met4 with
-openings at the signal pins. The Liberty models carry the block's port
-timing in each mode at each corner, each written from the SPEF of its
-corner and from the mode's SDC without driving cells. ``make check-views``
-reads the LEF and every model back (JDET flow, section "Stages"). The
-committed LEF and Liberty files are those of ``full-pass-7``.
+openings at the signal pins. Each opening leaves the kit's wide-metal
+spacing around its pin (0.4 um on met3, 0.28 um on met2), since with the
+minimum spacing the router merged the obstruction into one wide shape and
+found no access point on ``clk_core``. Every pin carries the gate and
+diffusion area of the cells on its net, and the partial metal area, side
+area and cut area of the block's own routed wire on each layer from the
+pin's layer up. The kit judges metal by side area (ratio 400 without a
+diode), and the block's own wire already uses up to 293 of it on
+``scan_en`` (met2) and 192 on ``smp_q[15]`` (met3). A sample pin with its
+0.126 um2 of gate therefore takes only about 16 to 30 um of chip met3
+before the chip needs a diode next to it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each mode and corner has two models: ``jdet_MODE_CORNER_late.lib`` for
+setup and ``jdet_MODE_CORNER_early.lib`` for hold. Their arcs carry the
+block's own derates, 5% early and late on cells and wires and 10% on the
+SRAMs, exactly as sign-off times the block. A setup arc holds the late
+data path against the early clock path, a hold arc the early data path
+against the late clock path, and the clock-to-output arcs hold the latest
+arrival (late model) or the earliest (early model). The chip loads one
+corner in a session:
+
+.. code-block:: tcl
+
+   read_liberty -max views/jdet_func_ss_100C_1v60_late.lib
+   read_liberty -min views/jdet_func_ss_100C_1v60_early.lib
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells {jdet_*/jdet}]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells {jdet_*/jdet}]
+
+The two ``set_timing_derate`` lines come after the chip's own derates,
+which then act on the chip's cells and wires only and not again on the
+block's arcs. The models are written from the block's own timing (the
+flat database and the SPEF of the corner), because OpenROAD's model
+writer drops derates. Compared with that writer, an output's arcs also
+include the block's own wire behind its last cell (up to 0.18 ns on the
+scan outputs at ss), so an output pin carries no capacitance of its own
+and its tables count the chip's load alone. The arcs of ``rst_core_n``
+hold its delay to the synchronizer with the check's margin and without
+clock latency, for the chip to bound with the same ``set_max_delay 12.5
+-ignore_clock_latency``, and its falling edge has an arc of its own,
+since that bound also covers the path into the test-mode reset
+multiplexer.
+
+Every input pin carries ``max_transition``, 1.2 ns on data and 0.6 ns on
+``clk_core`` and ``hclk`` (no first cell behind a pin needs less), and
+every output ``max_capacitance``: what its output buffer may still drive
+beyond the block's own wire, and no more than the load at which the
+pin's transition reaches 1.2 ns (about 0.28 pF on every output at ss).
+
+The budgets count from the block's reference register of each clock (the
+register nearest the mean arrival, which sign-off picks at each corner).
+Sign-off counts them from that register's late arrival on setup and its
+early arrival on hold, inputs and outputs alike, so a chip that balances
+its clocks to the block must give its own registers at these ports those
+two arrivals. ``make check-views`` writes them into
+build/jdet/check_views/flat_MODE_CORNER.tsv (``# references``), for
+example at ss in func mode 6.109 and 5.527 ns for ``clk_core`` and 1.789
+and 1.619 ns for ``hclk`` (``full-pass-7``).
+
+``make check-views`` reads the LEF and every model back. For each mode
+and corner it times the final database flat with the mode's SDC, as
+sign-off does, and a wrapper around the block through the two models with
+the same SDC, moved to the reference arrivals and with the chip-side
+derate lines above (flow/chip_sdc.tcl). Every port's worst setup and hold
+slack must agree within 0.010 ns. It also requires the pin limits in both
+models and the side area of its own wire on every pin with gate area. The
+check fails on the models written without derates, on a late model 5%
+slower, on models without pin limits and on an abstract with a supply
+strap on met4 (``make check-views-spoiled``), and the abstract of release
+1.0, without partial antenna figures, fails it too. The integration trial
+(``make integration-trial``, run record "Integration trial of the
+abstract" in runs/) routes a wrapper to every pin of the abstract and
+times it through the models. The committed LEF and Liberty files are
+those of ``full-pass-7``.
 The flat SDC views are the mode files as the chip reads them, without the
 sign-off procedures (``at_mean_arrival``) that the committed SDC sources.
 GDS, netlists, SPEF and SDC are built, never committed, and are rebuilt
-from a checkout with ``make signoff`` (about an hour and a half at eight
-threads, from the stage times in the JDET flow, section "Stages").
+from a checkout with ``make signoff``. From an empty build folder at eight
+threads it took 5,254 s in the run ``signoff-clean``. The time varies with
+the machine: the same run on another machine of the same kind took 2 h
+44 min, with detailed route at 1,662 s against 941 s.

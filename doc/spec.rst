@@ -591,24 +591,37 @@ Verification
 The reference model under ``model/`` writes the vectors in tests/cases, and
 the top-level testbench (tb/jdet_tb.sv) checks every frame word against
 them, together with the port and register rules of the interface document.
-Its ten runs are ``mod16``, ``mod32``, ``framing``, ``backpressure``,
-``bunched``, ``bunched16``, ``config``, ``reset_core``, ``reset_ahb`` and
-``workload``. Together they take about 10 s of simulation and reach 98.8%
-of the RTL's lines and 96.4% of its branches (sign-off's coverage check, run
-by ``make bench`` and in CI).
+Its twelve runs are ``mod16``, ``mod32``, ``framing``, ``backpressure``,
+``bunched``, ``bunched16``, ``config``, ``reset_core``, ``reset_ahb``,
+``workload``, ``drops`` and ``disable``. ``drops`` drops two bursts at once
+(a first sample that is a reserved header or carries ``smp_last`` inside an
+open burst) and checks that DROPPED never reads one more, only two.
+``disable`` offers a first sample in the cycle after the core's copy of the
+enable falls and checks that it is taken and its frame sent, and that one
+cycle later it waits. ``reset_core`` also resets the core in the middle of
+a trellis and offers a burst in the first cycle after the reset. Together
+the runs take about 7 s of simulation and reach 98.8% of the RTL's lines and
+96.4% of its branches (sign-off's coverage check, run by ``make bench`` and
+in CI).
 
 The mutant draw of sign-off catches 28 of 30 general mutants and 18 of 20
 in control logic (the RTL of the last freeze). The survivors cannot change
-an output from a reachable state:
+an output from a reachable state. Two are proved so, each by a proof with a
+spoiled variant that must fail:
 
 - the estimator's clip test with bit 5 of the shifted sample inverted (the
-  limit -2048 sits on a 64-value boundary, and an exhaustive check of all
-  2^24 inputs found no difference);
+  limit -2048 sits on a 64-value boundary; ``make clip-proof``, an
+  equivalence of the estimator with and without the change);
+- the tables' ``load`` ignored while ``loaded`` is raised (``jdet_ctrl`` never
+  sends a load in that cycle; ``make load-proof``, a property proof).
+
+The other two rest on argument only, since neither a test nor a finished
+proof reaches them:
+
 - bit 15 of an ACS candidate metric stuck at 0 (a candidate metric is at
   most 16,384 + 4,095);
-- the tables' ``load`` ignored while ``loaded`` is raised (``jdet_ctrl`` never
-  sends a load in that cycle);
-- the ACS ``running`` flag without reset (it only opens clock gates).
+- the ACS ``running`` flag without reset (it only opens clock gates, and the
+  registers it clocks are written again before they are read).
 
 The mutant harness simulates Yosys's word-level copy of the RTL in
 Verilator. A variable part-select on the left of an assignment comes out of

@@ -26,6 +26,7 @@ full-pass-6       routed       +0.240   0.000   +0.050   0          n/a   48.1%,
 full-pass-7       global route +0.669   0.000   +0.045   0          n/a   48.1%, 63,898 cells
 full-pass-7       routed       +0.783   0.000   +0.050   0          0     48.1%, 64,086 cells
 signoff-clean     routed       +0.783   0.000   +0.046   0          0     48.1%, 64,086 cells
+views-1.0.1       views        +0.783   0.000   +0.046   0          0     models within 0.0051 ns
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95

@@ -14,30 +14,8 @@ set failures 0
 set die_width 2679.04
 set die_height 1675.52
 
-# Largest allowed difference between a slack through the model and the flat slack, in ns
-# The model's setup and hold values are scalars, taken with the slew that the buf_2 gives at
-# each port, and in the wrapper the buf_2 drives the model's pin capacitance as one lump, where
-# the flat one drives the extracted net. Over the views of full-pass-4 the two differed by 4.7 ps
-# at most (scan_in[0] at ss and tt).
+# Largest allowed difference between a slack through the models and the flat slack, in ns
 set tolerance 0.010
-
-# Ports timed against the model, with the specification's budgets in ns
-# One path into and one out of each interface.
-set periods {func {clk_core 12.5 hclk 25.0} shift {clk_core 50.0 hclk 50.0}}
-set budgets {
-  func {
-    smp_valid clk_core 5.0 smp_ready clk_core 5.0
-    res_ready clk_core 6.25 res_valid clk_core 6.25
-    hsel hclk 11.0 hreadyout hclk 11.0
-    scan_in[0] clk_core 5.0 scan_out[0] clk_core 5.0
-  }
-  shift {
-    smp_valid clk_core 20.0 smp_ready clk_core 20.0
-    res_ready clk_core 20.0 res_valid clk_core 20.0
-    hsel hclk 20.0 hreadyout hclk 20.0
-    scan_in[0] clk_core 20.0 scan_out[0] clk_core 20.0
-  }
-}
 
 proc fail {message} {
   puts "FAIL $message"
@@ -106,57 +84,26 @@ proc quietly {what script} {
   }
 }
 
-# Constraints of the comparison
-# Both sides get the same clocks, drivers, loads and budgets. Each budget counts from the mean
-# clock arrival at the block's registers, which the flat side measures and the model side takes
-# over as a fixed offset, since the model hides the registers. Derates are left out, because
-# write_timing_model leaves them out too.
-proc constrain_clocks {mode} {
-  dict for {clock period} [dict get $::periods $mode] {
-    create_clock -name $clock -period $period [get_ports $clock]
-  }
-  set_clock_uncertainty -setup 0.375 [all_clocks]
-  set_clock_uncertainty -hold 0.05 [all_clocks]
-  set_propagated_clock [all_clocks]
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en test_mode}]
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
-  set_load 0.020 [all_outputs]
-  set_load 0.050 [get_ports -filter "direction == output" res_*]
-}
-
-proc constrain_ports {mode arrivals} {
-  foreach {name clock budget} [dict get $::budgets $mode] {
-    set port [get_ports $name]
-    set mean [dict get $arrivals $clock]
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay -max [expr {$mean + $budget}] -clock $clock $port
-      set_input_delay -min $mean -clock $clock $port
-    } else {
-      set_output_delay -max [expr {$budget - $mean}] -clock $clock $port
-      set_output_delay -min [expr {-$mean}] -clock $clock $port
-    }
-  }
-}
-
-# Worst setup and hold slack through each checked port, in ns
-proc port_slacks {mode} {
+# Worst setup and hold slack through every port with timed paths, in ns
+proc port_slacks {} {
   set slacks [dict create]
-  foreach {name clock budget} [dict get $::budgets $mode] {
-    set port [get_ports $name]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
     set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    foreach side {max min} {
+    foreach side {max min} check {setup hold} {
       set worst ""
-      foreach end [find_timing_paths $through $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+      foreach end [find_timing_paths $through $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} {
+          continue
+        }
         set slack [expr {[$end slack] * 1e9}]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
       }
-      if {$worst eq ""} {
-        fail "$name: no [dict get {max setup min hold} $side] path"
-        continue
+      if {$worst ne ""} {
+        dict set slacks "$name $check" $worst
       }
-      dict set slacks "$name [dict get {max setup min hold} $side]" $worst
     }
   }
   return $slacks
@@ -233,6 +180,40 @@ switch $step {
     }
     puts "lef: $signal_pins signal pins, [dict size $bits] ports in 6_final.v"
 
+    # Antenna data: every pin that carries gate or diffusion area also carries the side area
+    # of the block's own wire on its pin layer, which is what the kit's metal rule reads
+    set channel [open $lef]
+    set lef_text [read $channel]
+    close $channel
+    set pin_bodies [dict create]
+    set pin_name ""
+    foreach line [split $lef_text "\n"] {
+      if {[regexp {^  PIN (\S+)$} $line -> pin_name]} {
+        dict set pin_bodies $pin_name ""
+      } elseif {[regexp {^  END (\S+)$} $line]} {
+        set pin_name ""
+      } elseif {$pin_name ne ""} {
+        dict append pin_bodies $pin_name "$line\n"
+      }
+    }
+    set with_wire 0
+    dict for {name body} $pin_bodies {
+      if {$name in {VDD VSS} || ![regexp {ANTENNA(GATE|DIFF)AREA} $body]} {
+        continue
+      }
+      set mterm [$master findMTerm $name]
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      if {![regexp "ANTENNAPARTIALMETALSIDEAREA \[0-9.\]+ LAYER [$layer getName] ;" $body]} {
+        fail "pin $name has no ANTENNAPARTIALMETALSIDEAREA on [$layer getName]"
+        continue
+      }
+      incr with_wire
+    }
+    puts "lef: $with_wire pins with the side area of their own wire"
+    if {$with_wire == 0} {
+      fail "no pin carries antenna data of its own wire"
+    }
+
     # Supply pins on met5
     foreach {name type} {VDD POWER VSS GROUND} {
       set mterm [$master findMTerm $name]
@@ -277,7 +258,8 @@ switch $step {
   }
 
   flat {
-    # The block's own figures from the final database at one corner
+    # Sign-off's view of the ports: the final database at one corner with the committed mode
+    # SDC, its drivers, loads, budgets and derates, and propagated clocks
     set corner $::env(VIEW_CORNER)
     set mode $::env(VIEW_MODE)
     require_file $results/6_final.odb
@@ -286,36 +268,47 @@ switch $step {
     read_liberty $::env(TECH_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
     read_db $results/6_final.odb
     quietly "reading $::env(VIEW_SPEF)" {read_spef $::env(VIEW_SPEF)}
-    constrain_clocks $mode
-    source /opt/signoff/sdc.tcl
-    set arrivals [dict create]
-    foreach clock {clk_core hclk} {
-      dict set arrivals $clock [mean_clock_arrival $clock]
-    }
-    constrain_ports $mode $arrivals
-    set slacks [port_slacks $mode]
+    set ::clock_tree_built 1
+    set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+    quietly "reading $sdc" {read_sdc $sdc}
+    set_propagated_clock [all_clocks]
 
-    # The same paths with the sign-off derates, which the model does not carry
-    set_timing_derate -early 0.95
-    set_timing_derate -late 1.05
-    set derated [port_slacks $mode]
+    # The registers that the budgets count from, and their late and early clock arrival
+    set references {}
+    foreach clock [all_clocks] {
+      set clock_name [get_full_name $clock]
+      set words [at_mean_arrival $clock_name]
+      set index [lsearch $words -reference_pin]
+      if {$index < 0} {
+        error "no reference register for $clock_name"
+      }
+      set pin [lindex $words [expr {$index + 1}]]
+      lappend references $clock_name [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+    }
+    set slacks [port_slacks]
 
     set channel [open $check_dir/flat_${mode}_$corner.tsv w]
-    puts $channel "# port\tcheck\tslack (ns)\twith 5% derates (ns), [file tail $results]/6_final.odb at $corner in $mode mode"
-    puts $channel "# mean arrival\t$arrivals"
+    puts $channel "# port\tcheck\tslack (ns), [file tail $results]/6_final.odb at $corner in $mode mode with [file tail $sdc]"
+    puts $channel "# references\t$references"
     dict for {key slack} $slacks {
-      puts $channel [format "%s\t%s\t%.4f\t%.4f" {*}$key $slack [dict get $derated $key]]
+      puts $channel [format "%s\t%s\t%.4f" {*}$key $slack]
     }
     close $channel
-    puts "flat: [dict size $slacks] figures at $corner in $mode mode"
+    puts "flat: [dict size $slacks] figures at $corner in $mode mode, references [join $references { }]"
   }
 
   model {
-    # The model in a wrapper, against the flat figures
+    # The chip's view: a wrapper around the block, timed through the late model (-max) and the
+    # early model (-min) with the integration notes' constraints. The chip's clocks reach its
+    # own registers at the block's reference registers' arrival, the late one on setup and the
+    # early one on hold, which is how sign-off counts a budget from its reference register.
     set corner $::env(VIEW_CORNER)
     set mode $::env(VIEW_MODE)
-    set lib $::env(VIEW_LIB)
-    require_file $lib
+    set late_lib $::env(VIEW_LATE)
+    set early_lib $::env(VIEW_EARLY)
+    require_file $late_lib
+    require_file $early_lib
     set flat_file $check_dir/flat_${mode}_$corner.tsv
     require_file $flat_file
 
@@ -334,36 +327,70 @@ switch $step {
     puts $channel "endmodule"
     close $channel
 
-    read_liberty $::env(TECH_DIR)/sky130_fd_sc_hd__$corner.lib
-    quietly "reading $lib" {read_liberty $lib}
-    read_verilog $wrapper
-    link_design jdet_wrapper
     set channel [open $flat_file]
     set flat_lines [split [read $channel] "\n"]
     close $channel
-    set arrivals [lindex [split [lsearch -inline -glob $flat_lines "# mean arrival*"] "\t"] 1]
-    if {[llength $arrivals] != 4} {
-      error "no mean clock arrivals in $flat_file"
+    set references [lindex [split [lsearch -inline -glob $flat_lines "# references*"] "\t"] 1]
+    if {[llength $references] != 8} {
+      error "no reference arrivals in $flat_file"
     }
-    constrain_clocks $mode
-    constrain_ports $mode $arrivals
-    set slacks [port_slacks $mode]
+
+    # Pin limits of both models
+    foreach lib [list $late_lib $early_lib] {
+      set channel [open $lib]
+      set text [read $channel]
+      close $channel
+      dict for {name direction} [port_bits] {
+        if {$name in {VDD VSS}} {
+          continue
+        }
+        set start [string first "pin(\"$name\")" $text]
+        set end [string first "timing()" $text $start]
+        set next [string first "pin(\"" $text [expr {$start + 1}]]
+        set body [string range $text $start [expr {min($end < 0 ? [string length $text] : $end, $next < 0 ? [string length $text] : $next)}]]
+        set attribute [expr {$direction eq "input" ? "max_transition" : "max_capacitance"}]
+        if {$start < 0 || ![regexp "\\m$attribute : (\[0-9.\]+);" $body -> limit]} {
+          fail "[file tail $lib]: pin $name has no $attribute"
+          continue
+        }
+        set most [expr {$direction eq "output" ? 1e9 : ($name in {clk_core hclk} ? 0.6 : 1.2)}]
+        if {$limit <= 0 || $limit > $most} {
+          fail "[file tail $lib]: pin $name $attribute $limit outside (0, $most]"
+        }
+      }
+    }
+
+    read_liberty $::env(TECH_DIR)/sky130_fd_sc_hd__$corner.lib
+    read_liberty $::env(TECH_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+    quietly "reading $late_lib" {read_liberty -max $late_lib}
+    quietly "reading $early_lib" {read_liberty -min $early_lib}
+    read_verilog $wrapper
+    link_design jdet_wrapper
+
+    # The mode SDC as the chip reads it around the block
+    set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+    source flow/chip_sdc.tcl
+    quietly "reading $sdc" {read_chip_sdc $sdc $references}
+    set slacks [port_slacks]
 
     set worst 0.0
     set compared 0
+    set flat_keys {}
+    set channel [open $check_dir/ports_${mode}_$corner.tsv w]
+    puts $channel "# port\tcheck\tmodel slack (ns)\tflat slack (ns)\tdifference (ns), [file tail $late_lib] and [file tail $early_lib]"
     foreach line $flat_lines {
       if {$line eq "" || [string match "#*" $line]} {
         continue
       }
-      lassign [split $line "\t"] name check flat derated
+      lassign [split $line "\t"] name check flat
+      lappend flat_keys "$name $check"
       if {![dict exists $slacks "$name $check"]} {
-        fail "$name $check: no figure through the model"
+        fail "$name $check at $corner in $mode mode: no path through the models"
         continue
       }
       set model [dict get $slacks "$name $check"]
       set difference [expr {$model - $flat}]
-      puts [format "model: %-12s %-5s flat %8.4f  model %8.4f  difference %7.4f ns  (flat with derates %8.4f)" \
-        $name $check $flat $model $difference $derated]
+      puts $channel [format "%s\t%s\t%.4f\t%.4f\t%.4f" $name $check $model $flat $difference]
       if {abs($difference) > $tolerance} {
         fail [format "%s %s at %s in %s mode: model %.4f ns, flat %.4f ns, difference %.4f beyond %.3f" \
           $name $check $corner $mode $model $flat $difference $tolerance]
@@ -371,26 +398,57 @@ switch $step {
       set worst [expr {max($worst, abs($difference))}]
       incr compared
     }
+    close $channel
+    dict for {key slack} $slacks {
+      if {$key ni $flat_keys} {
+        fail "$key at $corner in $mode mode: a path through the models that the flat timing does not have"
+      }
+    }
     if {$compared == 0} {
       fail "no flat figures in $flat_file"
     }
-    puts [format "model: [file tail $lib] %d figures, largest difference %.4f ns" $compared $worst]
+    puts [format "model: %s and %s, %d figures, largest difference %.4f ns" \
+      [file tail $late_lib] [file tail $early_lib] $compared $worst]
   }
 
   spoil {
-    # A timing view with the clock-to-output of res_valid 5% slower
-    set channel [open $::env(VIEW_LIB)]
-    set text [read $channel]
+    # A late model with every clock-to-output delay 5% slower, and both models without their
+    # pin limits
+    set channel [open $::env(VIEW_LATE)]
+    set late [read $channel]
     close $channel
-    set start [string first {pin("res_valid")} $text]
-    set table [string first "cell_rise" $text $start]
-    if {$start < 0 || $table < 0 || ![regexp -start $table -indices {values\("([^"]+)"\)} $text -> range]} {
-      error "no clock-to-output table of res_valid in $::env(VIEW_LIB)"
+    set channel [open $::env(VIEW_EARLY)]
+    set early [read $channel]
+    close $channel
+    set slowed ""
+    set scaled 0
+    set table ""
+    foreach line [split $late "\n"] {
+      if {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
+        set table delay
+      }
+      if {$table eq "delay" && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> before values after]} {
+        set line "$before[join [lmap value [split $values ,] {format %.5f [expr {1.05 * $value}]}] ,]$after"
+        set table ""
+        incr scaled
+      }
+      append slowed "$line\n"
     }
-    set values [lmap value [split [string range $text {*}$range] ","] {format %.5f [expr {1.05 * $value}]}]
-    set channel [open $check_dir/spoiled.lib w]
-    puts -nonewline $channel [string replace $text {*}$range [join $values ","]]
+    if {$scaled == 0} {
+      error "no clock-to-output table in $::env(VIEW_LATE)"
+    }
+    set channel [open $check_dir/slowed_late.lib w]
+    puts -nonewline $channel $slowed
     close $channel
+    foreach {text file} [list $late unlimited_late.lib $early unlimited_early.lib] {
+      set removed [regsub -all -line {^\s*max_(transition|capacitance) : [0-9.]+;\n} $text "" text]
+      if {$removed == 0} {
+        error "no pin limits in the models"
+      }
+      set channel [open $check_dir/$file w]
+      puts -nonewline $channel $text
+      close $channel
+    }
 
     # An abstract with one VDD strap on met4
     set channel [open $::env(VIEW_LEF)]
@@ -404,7 +462,7 @@ switch $step {
     set channel [open $check_dir/spoiled.lef w]
     puts -nonewline $channel [string replace $text $layer [expr {$layer + 11}] "LAYER met4 ;"]
     close $channel
-    puts "spoil: $check_dir/spoiled.lib and $check_dir/spoiled.lef"
+    puts "spoil: $scaled clock-to-output tables 5% slower, pin limits removed, VDD strap on met4"
   }
 
   default {

@@ -36,8 +36,6 @@ foreach lef [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_f
 }
 
 # Gate and diffusion area that the block hangs on each signal port
-# The top's antenna check sees the block only through these figures. The block's own wire from
-# the port to its buffer is not counted, which is a few um at every port.
 proc port_antenna {bterm} {
   global antenna
   set areas [dict create ANTENNAGATEAREA 0.0 ANTENNADIFFAREA 0.0]
@@ -51,6 +49,170 @@ proc port_antenna {bterm} {
     }
   }
   return $areas
+}
+
+# Wire thickness of each layer, for side areas
+set thickness [dict create]
+set channel [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+foreach line [split [read $channel] "\n"] {
+  regexp {^LAYER\s+(\S+)} $line -> layer_name
+  if {[regexp {^\s+THICKNESS\s+([0-9.]+)} $line -> value]} {
+    dict set thickness $layer_name $value
+  }
+}
+close $channel
+
+# Routed shapes of a net as {layer x1 y1 x2 y2 via}, where via numbers the boxes of one via
+# and is 0 on a plain segment
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set vias 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      incr vias
+      foreach box [$via getBoxes] {
+        lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $vias]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc touching {first second} {
+  lassign $first layer x1 y1 x2 y2
+  lassign $second other u1 v1 u2 v2
+  return [expr {$layer eq $other && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2}]
+}
+
+# Indices of the shapes joined to the pin while the metal of the given routing level is the
+# top one. A via joins its two metals only once its upper metal is there.
+proc joined_shapes {shapes pin_boxes level} {
+  set via_top [dict create]
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2 via
+    if {$via && [$layer getType] eq "ROUTING"} {
+      set top [expr {[dict exists $via_top $via] ? [dict get $via_top $via] : 0}]
+      dict set via_top $via [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+  set present {}
+  set index 0
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2 via
+    if {[$layer getType] eq "ROUTING" ? [$layer getRoutingLevel] <= $level : [dict get $via_top $via] <= $level} {
+      lappend present $index
+    }
+    incr index
+  }
+  set joined {}
+  set open {}
+  foreach index $present {
+    foreach box $pin_boxes {
+      if {[touching [lindex $shapes $index] $box]} {
+        lappend open $index
+        break
+      }
+    }
+  }
+  while {[llength $open] > 0} {
+    set index [lindex $open end]
+    set open [lrange $open 0 end-1]
+    if {$index in $joined} {
+      continue
+    }
+    lappend joined $index
+    set shape [lindex $shapes $index]
+    foreach other $present {
+      if {$other in $joined} {
+        continue
+      }
+      set next [lindex $shapes $other]
+      if {[touching $shape $next] || ([lindex $shape 5] && [lindex $shape 5] == [lindex $next 5])} {
+        lappend open $other
+      }
+    }
+  }
+  return $joined
+}
+
+# Partial antenna areas of the block's own wire on one port, in um2, as a list of
+# {keyword layer area}
+# Layers below the pin's are not joined to the chip's wire while they are made, so they get
+# no figure. The pin's own shape is left out, since the chip counts it from the PORT geometry.
+proc partial_areas {bterm} {
+  global thickness
+  set shapes [wire_shapes [$bterm getNet]]
+  set pin_boxes {}
+  set pin_level 99
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lappend pin_boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set pin_level [expr {min($pin_level, [$layer getRoutingLevel])}]
+    }
+  }
+  set top_level 0
+  foreach shape $shapes {
+    set top_level [expr {max($top_level, [[lindex $shape 0] getRoutingLevel])}]
+  }
+  set figures {}
+  for {set level $pin_level} {$level <= $top_level} {incr level} {
+    set joined [joined_shapes $shapes $pin_boxes $level]
+    set metal ""
+    set area 0.0
+    set side 0.0
+    set cut_area 0.0
+    set standing {}
+    foreach index $joined {
+      lassign [lindex $shapes $index] layer x1 y1 x2 y2 via
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] != $level} {
+        continue
+      }
+      set metal $layer
+      set width [dbu [expr {$x2 - $x1}]]
+      set height [dbu [expr {$y2 - $y1}]]
+      set area [expr {$area + $width * $height}]
+      set side [expr {$side + 2 * ($width + $height) * [dict get $thickness [$layer getName]]}]
+      if {$via} {
+        lappend standing $via
+      }
+    }
+    if {$metal eq ""} {
+      continue
+    }
+    set cut [$metal getUpperLayer]
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2 via
+      if {$via && $via in $standing && $layer eq $cut} {
+        set cut_area [expr {$cut_area + [dbu [expr {$x2 - $x1}]] * [dbu [expr {$y2 - $y1}]]}]
+      }
+    }
+    lappend figures [list ANTENNAPARTIALMETALAREA [$metal getName] $area]
+    lappend figures [list ANTENNAPARTIALMETALSIDEAREA [$metal getName] $side]
+    if {$cut_area > 0} {
+      lappend figures [list ANTENNAPARTIALCUTAREA [$cut getName] $cut_area]
+    }
+  }
+  return $figures
 }
 
 proc rect {args} {
@@ -99,7 +261,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      set space [[$box getTechLayer] getSpacing]
+      set space [[$box getTechLayer] getSpacing [$die dx] [$die dy]]
       if {[$box xMin] == [$die xMin]} {
         set side west
       } elseif {[$box xMax] == [$die xMax]} {
@@ -146,8 +308,11 @@ proc strip_gaps {from to spans} {
 
 # Obstructions
 # Every routing layer up to met4 is covered over the whole die, so the abstract does not change
-# with the routing inside. On a pin layer each pin is left open to the die edge, and one minimum
-# spacing to either side of it, so that the top can reach it in the plane of the pin.
+# with the routing inside. On a pin layer each pin is left open to the die edge, and to either
+# side of it by the spacing that the layer asks next to wide metal (0.4 um on met3, 0.28 on
+# met2), so that the top can reach it in the plane of the pin. The router joins the obstruction
+# into one wide shape, so with the minimum spacing it found no access point on the pins
+# (DRT-0073). No other wire fits into the wider opening.
 lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x1 y1 x2 y2
 set obstruction_lines [list "  OBS"]
 foreach layer {li1 met1 met2 met3 met4} {
@@ -180,8 +345,15 @@ lappend obstruction_lines "  END"
 # Assembly
 # The raw abstract's own supply pins and obstructions are dropped, antenna areas go into each
 # signal pin, and the new supply pins and obstructions close the macro.
-set lines [list "# Abstract of jdet, written by make views (flow/layout/abstract.tcl) from 6_final.odb"]
+set lines [list "# Abstract of jdet, written by make views (flow/layout/abstract.tcl) from 6_final.odb" \
+  "# ANTENNAGATEAREA and ANTENNADIFFAREA of a pin add up the kit's figures of the cell pins on its net." \
+  "# The ANTENNAPARTIAL figures cover the block's own routed wire on that net, from the pin's layer up:" \
+  "# on each metal, the shapes joined to the pin through that metal and those below it, and on each" \
+  "# cut, the cuts that stand on metal so joined. They leave out the pin's own shape and count the" \
+  "# overlaps at joints twice. The kit judges metal by its side area and cuts by their area."]
 set skip ""
+set partial_count 0
+set worst [dict create ANTENNAPARTIALMETALSIDEAREA {0 none none} ANTENNAPARTIALCUTAREA {0 none none}]
 foreach line $raw {
   if {$skip ne ""} {
     if {$line eq $skip} {
@@ -208,9 +380,19 @@ foreach line $raw {
     }
   }
   if {$line eq "    USE SIGNAL ;"} {
-    dict for {kind area} [port_antenna $current] {
+    set cells [port_antenna $current]
+    dict for {kind area} $cells {
       if {$area > 0} {
         lappend lines [format "    %s %.4f ;" $kind $area]
+      }
+    }
+    foreach figure [partial_areas $current] {
+      lassign $figure kind layer area
+      lappend lines [format "    %s %.4f LAYER %s ;" $kind $area $layer]
+      incr partial_count
+      set gate [dict get $cells ANTENNAGATEAREA]
+      if {$kind ne "ANTENNAPARTIALMETALAREA" && $gate > 0 && $area / $gate > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list [expr {$area / $gate}] $name $layer]
       }
     }
   }
@@ -224,3 +406,7 @@ puts -nonewline $channel [join $lines "\n"]
 close $channel
 file rename -force $views/jdet.lef.part $views/jdet.lef
 puts "abstract: $pin_count signal pin shapes, $supply_count met5 supply straps, [expr {[llength $obstruction_lines] - 2}] obstruction lines"
+puts "abstract: $partial_count partial antenna figures"
+dict for {kind figure} $worst {
+  puts [format "abstract: largest %s to gate area %.1f, %s on %s" $kind {*}$figure]
+}

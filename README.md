@@ -38,7 +38,7 @@ The verdict is **SIGNOFF PASS**.
 | layout checks | clean | DRC 0 of 236 rules, LVS, 0 router markers, antenna, grid, placement | met |
 | function and logic | bench, gate simulation, equivalence, RTL comparison | all pass, every register of the RTL comparison included | met |
 | verification | 90% lines and branches; 85% and 70% of mutants | 98.8% lines, 96.4% branches; 28 of 30 and 18 of 20 mutants | met |
-| hand-off views | equal to the layout | abstract LEF and six Liberty models rebuilt equal to views/ (sign-off's rebuilt check); each model within 0.005 ns of flat timing | met |
+| hand-off views | equal to the layout, carrying the block's sign-off timing | abstract LEF with antenna data, and late and early Liberty models with the block's derates and pin limits, for both modes at three corners; every port's setup and hold slack through the models within 0.0051 ns of flat timing with the sign-off derates (`make check-views`, release 1.0.1); the abstract routes in a wrapper to 0 markers and 0 antenna violations | met |
 | own checks | booth constants, scan shift, four-state reset, stage margins, RC correlation, views | all pass; RC correlation +1.22% mean, no path beyond 5% | met |
 
 Timing through the SRAMs at ss and ff rests on the macro's typical-only Liberty with a 10%
@@ -46,24 +46,24 @@ derate, and power and IR drop on its assumed 6 mW, so those figures are estimate
 setup path at every corner is an SRAM read (u_sv1 into the traceback), so the setup figures
 are estimates too.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit fcd71d6, tagged `v1.0`: the commit of the clean-checkout run's record,
-which changes no design input. `signoff run signoff/jdet.toml --release` on that commit, with
-the clean run's build, gave:
+| release | commit | what changed | verdict | run |
+|---|---|---|---|---|
+| 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
+| 1.0.1 | the commit that adds this row | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | given below the table once judged | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release build (run record "Views with the block's sign-off timing" in runs/) |
 
-    SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults
-
-The release holds the GDS, the abstract LEF and Liberty models (views/), the final netlists
-with and without supply pins, SPEF at max, nominal and min extraction, and flat SDC of both
-modes, all rebuilt by `make signoff`; the integration notes (doc/integration.rst) say how the
-chip takes them, and the flow baseline (doc/flow.rst) gives the stage split, cell lists, RC
-table and margin table.
+The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
+and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
+abstract LEF and Liberty models (views/), the final netlists with and without supply pins,
+SPEF at max, nominal and min extraction, and flat SDC of both modes, all rebuilt by `make
+signoff`; the integration notes (doc/integration.rst) say how the chip takes them, and the
+flow baseline (doc/flow.rst) gives the stage split, cell lists, RC table and margin table.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the bit-exact reference model with per-bit
-reliabilities, the full RTL (frozen), the testbench (ten runs, coverage and mutants run in CI),
+reliabilities, the full RTL (frozen), the testbench (twelve runs, coverage and mutants run in CI),
 both constraint modes, the flow from synthesis through placement, clock tree, global and
 detailed route, repair on the routed database, extraction, GDS and hand-off views, each stage a
 make target that restarts from changed inputs, and the sign-off of the block from a clean
@@ -77,9 +77,18 @@ Nothing is pending. What remains weak:
 
 - Hold at ff has 46 ps beyond the 50 ps uncertainty by sign-off, 4 ps under the routed
   stage's 0.05 ns target, which the flow's own extraction read as met.
-- The Liberty models carry no derates, so the chip's own OCV does not reach their setup and
-  hold arcs (the 5% derates cost the port paths up to 0.45 ns at ss), and the abstract LEF has
-  not been tried in a top-level route.
+- Sign-off counts every port budget from its reference register's late arrival on setup and
+  early arrival on hold, and the models follow it. For an output that is 0.58 ns of
+  clk_core's spread at ss that a chip with a tree of its own does not get back (integration
+  notes, "Timing models").
+- The block's own wire uses up to 293 of the kit's antenna side-area ratio of 400 on
+  `scan_en`, so the chip has little met2 or met3 left before it needs a diode at some pins.
+- Mutants 19 (bit 15 of an ACS candidate metric) and 108 (`u_acs.running` never reset)
+  survive with neither a killing test nor a proof. The metric bound and the overwrite of the
+  extra clocking rest on argument only. Mutants 23 and 105 are proved to change no output
+  (`make clip-proof`, `make load-proof`), which sign-off does not read.
+- The bench check of the double drop sees the +2 at once but cannot see from outside that
+  DROPPED changes exactly two edges after the handshake.
 - The per-bit reliability keeps one rival per state, and the block is 50% over the planned
   38,000 cells (mostly the estimator and the tables).
 - The 16QAM and 32QAM training symbols and 32QAM bit labels are the block's own rather than
@@ -103,13 +112,15 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | command | what it does |
 |---|---|
 | `make test` | the landing checks, run by CI: model self-test, `make booth-proof`, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies |
-| `make signoff` | the whole block from a clean checkout to GDS and views, the flow's own checks and the full sign-off run (about two hours at eight threads); `SIGNOFF_FLAGS=--record` or `--release` pass on |
+| `make signoff` | the whole block from a clean checkout to GDS and views, the flow's own checks and the full sign-off run; `SIGNOFF_FLAGS=--record` or `--release` pass on. From an empty build folder at eight threads it took 5,254 s in `signoff-clean`; it varies with the machine, and a rerun on another machine of the same kind took 2 h 44 min |
 | `make synth`, `make place`, `make cts`, `make grt`, `make drt` | synthesis and the layout stages, each restarting from the stage whose inputs changed |
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
-| `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back |
+| `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back against flat timing with the sign-off derates |
+| `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
+| `make booth-proof`, `make clip-proof`, `make load-proof` | proofs of the estimator's constant product bits and of two mutants that change no output |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, in Icarus on the final netlist |
 | `make rc-correlation`, `make check-margins`, `make block-report` | global-route estimate against extraction, stage margins against the final slack, and utilization, insertion delay and skew |
-| `make checks-spoiled`, `make timing-checks-spoiled`, `make check-views-spoiled` | each own check run on a bad input, passing only when the check fails |
+| `make checks-spoiled`, `make timing-checks-spoiled`, `make check-views-spoiled`, `make integration-trial-spoiled` | each own check run on a bad input, passing only when the check fails |
 | `make rc-fit` | fit the RC table's capacitance through the global-route estimate |
 | `make routed-image`, `make layout-image` | pictures of the routed and the placed design |
 | `python3 model/make_vectors.py` | remake tests/cases from the reference model |
