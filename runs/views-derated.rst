@@ -71,6 +71,28 @@ The flat side is this flow's own timing with the flow's extraction, not
 sign-off's report. Sign-off extracts afresh; its port figures of the
 release run were not compared port by port here.
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on commit 78ebdaa, with
+build/jdet holding the release 1.0 build. Make reran the final timing
+report (its rule had just become content-based, so its hash file was new)
+and nothing else of the layout. Every own check passed: the three proofs,
+scan shift (8 chains, 0 mismatches), four-state reset, RC correlation
+(+1.22% mean, no path beyond 5%), stage margins, block report and
+check-views. The sign-off run then failed its rebuilt check on the six
+model files of release 1.0 that the build folder still held beside the
+twelve new ones. No rule removes a view that the flow no longer writes, so
+they were moved out of the build folder by hand and the sign-off run alone
+was repeated on the same commit and build:
+
+    SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults
+
+Earlier in the same build folder, before extraction was content-based, a
+fresh checkout reran extraction of 5_2_drt by file date, whose SPEF date
+line reran the ECO stage. The ECO stage gave 5_3_eco.odb and 6_final.odb
+byte for byte equal to release 1.0, so every layout figure is that of 1.0.
+
 Pin limits and antenna data
 ---------------------------
 

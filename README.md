@@ -51,7 +51,7 @@ are estimates too.
 | release | commit | what changed | verdict | run |
 |---|---|---|---|---|
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
-| 1.0.1 | the commit that adds this row | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | given below the table once judged | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release build (run record "Views with the block's sign-off timing" in runs/) |
+| 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build, the sign-off run repeated after stale 1.0 models were moved out of the build folder (run record "Views with the block's sign-off timing" in runs/) |
 
 The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
 and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
