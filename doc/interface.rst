@@ -83,11 +83,11 @@ finishes), ``smp_ready`` rises within 8 cycles. For example, when the
 oldest frame's last word is taken at edge L, a first sample waiting for its
 descriptor can be taken at edge L + 3.
 
-A burst takes the core's copy of SCALE as it stood before the edge of its
-first sample's handshake and keeps it to its end. The enable of CTRL acts
-only on first samples: a burst that is already open runs to its last
-sample when the detector is disabled, and every accepted burst is processed
-and sent. Because ``smp_ready`` is registered, a first sample can still be
+A burst takes the core's copy of SCALE and of the soft format (CTRL[1]) as
+it stood before the edge of its first sample's handshake and keeps it to
+its end. The enable of CTRL acts only on first samples: a burst that is
+already open runs to its last sample when the detector is disabled, and
+every accepted burst is processed and sent. Because ``smp_ready`` is registered, a first sample can still be
 taken in the cycle after the core's copy turns the detector off.
 
 While ``rst_core_n`` holds the core in reset, ``smp_ready`` is low.
@@ -135,6 +135,32 @@ words, all with ``res_valid`` high, ``res_last`` on the final word, in
 consecutive cycles while ``res_ready`` is high. A word stays on the port
 until the decoder takes it. The frame of a 16QAM burst is 117 words and
 that of a 32QAM burst 146 words.
+
+The soft bytes of a frame come in one of two formats, which the burst took
+with the rest of its configuration at its first sample (see
+"Configuration"). Header bit 7 gives the frame's format. The hard bit and
+the 6-bit reliability rel of a label bit are the same in both (JDET
+specification, "Traceback and soft output").
+
+========= ========== ================================= ==========================
+format    header [7] soft byte                         examples
+========= ========== ================================= ==========================
+unsigned  0          bit 7 the hard bit, bit 6 zero,   0x3F (hard 0, rel 63),
+                     bits 5:0 rel                      0xBF (hard 1, rel 63),
+                                                       0x85 (hard 1, rel 5)
+signed    1          two's complement, +rel for a      0x3F (hard 0, rel 63),
+                     hard 0 and -rel for a hard 1      0xC1 (hard 1, rel 63),
+                                                       0xFB (hard 1, rel 5),
+                                                       0x00 (rel 0, either)
+========= ========== ================================= ==========================
+
+In the signed format a byte of rel 0 reads 0x00 whatever its hard bit, so
+the hard decision of such a bit is not sent. The signed format and header
+bit 7 exist from release 1.1, which adds them to the released layout as an
+ECO. Release 1.0 reads CTRL[1] as 0, ignores a write to it, and always
+sends the unsigned format with header bit 7 at 0. What this document says
+about the soft format was read against the release 1.1 RTL, which is
+rtl/ with the patch eco/soft_signed.patch applied.
 
 If the last sample's handshake is at edge k, the header's handshake can
 first happen at edge k + 11,000, and it does whenever the frame is complete
@@ -190,7 +216,8 @@ Registers
 ====== ============ ====== ====================================================
 offset name         access fields (reset value)
 ====== ============ ====== ====================================================
-0x000  CTRL         rw     [0] enable (0)
+0x000  CTRL         rw     [0] enable (0), [1] soft_signed (0):
+                           the signed soft format, from release 1.1
 0x004  SCALE        rw     [3:0] in_shift (8), [11:8] bm_shift (8),
                            [18:16] so_shift (2)
 0x008  BUS_STATUS   ro/w1c [0] read abandoned, sticky, write 1 to clear (0);
@@ -231,7 +258,10 @@ another refresh once the first has finished. The copy changes within 32
 copy into its descriptor at its first sample's handshake (the copy as it
 stood before that edge) and uses it to the end, so a write never changes a
 burst in progress. The next burst whose first sample comes after the
-refresh uses the new values.
+refresh uses the new values. This holds for the soft format as well: a
+frame is sent in the format of its own burst even when CTRL[1] is written
+while the frame is in traceback or on the result port, and a frame never
+mixes the two formats.
 
 Two writes in a row (SCALE, then CTRL) may reach the core as two refreshes,
 and a burst that starts between them uses the first write's values with
@@ -239,9 +269,10 @@ the old value of the other register. To give the next burst both values,
 write SCALE while the detector is disabled and then enable it.
 
 After a core reset the copy holds its own reset value, with the detector
-disabled, and ``smp_ready`` stays low until the copy is refreshed from the
-registers. That refresh starts by itself when the core leaves reset and
-ends within 32 ``clk_core`` cycles. An AHB reset alone leaves the core's
+disabled and the unsigned format, and ``smp_ready`` stays low until the
+copy is refreshed from the registers, which also brings back CTRL[1]. That
+refresh starts by itself when the core leaves reset and ends within 32
+``clk_core`` cycles. An AHB reset alone leaves the core's
 copy as it was, and the core goes on with its traffic. The registers return
 to their reset values and the copy is refreshed at the next write.
 
@@ -340,6 +371,9 @@ takes its copy                              does not change during a refresh, an
                                             write starts another refresh afterwards
 core's copy changing and a first sample's   the burst takes the old copy
 handshake, same ``clk_core`` edge
+write of CTRL[1] while a frame is in        the frame keeps the format of its burst,
+traceback or on the result port             and the next burst whose first sample
+                                            follows the refresh takes the new one
 write to BUS_STATUS bit 0 and an abandoned  the bit stays set (the abandon wins)
 read, same ``hclk`` edge
 read of an hclk register in the data phase  the read returns the written value

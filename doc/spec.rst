@@ -285,8 +285,34 @@ header bits  content
 4:2          slot
 5            modulation (1 for 32QAM)
 6            late: the header left after its release cycle
-31:7         zero
+7            soft format: 1 for signed (from release 1.1)
+31:8         zero
 ============ ================================================
+
+Each burst has a soft format, taken from CTRL[1] with the rest of its
+configuration. In the unsigned format the soft bytes are as above. In the
+signed format every soft byte of the frame becomes the 8-bit two's
+complement value of +rel for a hard bit of 0 and -rel for a hard bit of
+1::
+
+    signed = rel                    hard bit 0
+    signed = (256 - rel) mod 256    hard bit 1
+
+so a bit at full confidence gives 0x3F or 0xC1, and a bit with rel 0 gives
+0x00 for either hard bit. The byte of the example above with rel 2 on a
+hard 0 stays 0x02, and the same reliability on a hard 1 (0x82 unsigned)
+becomes 0xFE. The header word is the same in both formats apart from bit 7.
+The format was added in release 1.1 as an ECO on the released layout, and
+release 1.0 always sends the unsigned format.
+
+The conversion happens at the result port. The output buffer holds the
+unsigned bytes of the traceback in both formats, and the output stage
+takes the format from the header word as that word passes the port
+register (``frame_signed`` in ``jdet_output``) and converts each soft word
+of the frame as it enters the port register. The header carries the format
+of the descriptor of the frame being sent, which is not always the burst in
+processing, because traceback and sending overlap the next burst's
+estimation and trellis.
 
 Schedule
 --------
@@ -603,6 +629,47 @@ a trellis and offers a burst in the first cycle after the reset. Together
 the runs take about 7 s of simulation and reach 98.8% of the RTL's lines and
 96.4% of its branches (sign-off's coverage check, run by ``make bench`` and
 in CI).
+
+For release 1.1 the bench is patched like the RTL (eco/jdet_tb.patch,
+applied to a copy of tb/) and keeps its twelve runs. The file signed.hex of
+the test vectors holds a 16QAM and a 32QAM burst in each format. ``mod16``
+and ``mod32`` send their own three bursts in the unsigned format and then
+that modulation's signed and unsigned bursts of signed.hex, with CTRL
+written while the burst before is still open. ``config`` reads CTRL[1] back
+and writes CTRL twice around one signed 32QAM frame: once while that frame
+is in traceback, before the next burst (unsigned) is offered, and once while
+the frame is on the port, before a third burst (signed again). Every frame
+must match the model word for word, header bit 7 included, so a frame that
+took its format from the burst in processing, or from the live copy, fails.
+``reset_core`` resets the core in mid-traffic with CTRL[1] set and checks
+that the first burst after the reset is sent signed. The ECO has its own
+sign-off configuration with the block's limits.
+
+On the release 1.1 RTL the patched runs take about 9 s of simulation and
+reach 98.8% of the lines and 96.4% of the branches. The mutant draw is the
+release's, and no drawn mutant lies in the new logic, so we checked the
+signed runs on wrong RTL instead:
+
+================================================ ===========================
+RTL under the patched bench                      runs that fail
+================================================ ===========================
+release 1.0 (no signed format)                   ``mod16``, ``mod32``,
+                                                 ``config``, ``reset_core``
+header bit 7 from the descriptor in processing   ``mod16``, ``mod32``,
+                                                 ``config``
+conversion keyed on the live copy of CTRL[1]     ``mod16``, ``mod32``,
+                                                 ``config``
+================================================ ===========================
+
+In ``config`` both wrong versions fail on the frame that was in traceback
+when CTRL was written. The runs also fail when the write of CTRL takes the
+field from bit 0, when the refresh leaves it out or its register resets to
+1, when the port takes the format from the header's late bit, and when the
+conversion uses the one's complement. The draw catches 28 of 30 general
+mutants and 17 of 20 in control logic. The extra survivor against release 1.0 is the reset of
+the tables' ``sin_bits``, which sign-off proved equivalent on the release
+RTL but left undecided on the patched one. Every load sets ``sin_bits``
+before it is used, so no test can reach it.
 
 The mutant draw of sign-off catches 28 of 30 general mutants and 18 of 20
 in control logic (the RTL of the last freeze). The survivors cannot change

@@ -13,6 +13,8 @@ from soft_output import DATA_STEPS, soft_bytes, trace
 RESET_IN_SHIFT = 8
 RESET_BM_SHIFT = 8
 RESET_SO_SHIFT = 2
+UNSIGNED = 0
+SIGNED = 1
 
 
 @dataclass
@@ -26,6 +28,7 @@ class Burst:
     in_shift: int = RESET_IN_SHIFT
     bm_shift: int = RESET_BM_SHIFT
     so_shift: int = RESET_SO_SHIFT
+    soft_signed: int = UNSIGNED
 
 
 @dataclass
@@ -76,7 +79,9 @@ def detect(burst):
     for n in list(LEFT_DATA) + list(RIGHT_DATA):
         u, rival, rel = decided[n]
         soft.extend(soft_bytes(burst.mod, u, rival, rel))
-    words = [frame.header(burst.carrier, burst.slot, burst.mod)]
+    if burst.soft_signed:
+        soft = [frame.signed_byte(value) for value in soft]
+    words = [frame.header(burst.carrier, burst.slot, burst.mod, signed=burst.soft_signed)]
     words.extend(frame.pack(soft))
 
     return Result(samples, taps, singular, wanted_tables, interferer_tables,

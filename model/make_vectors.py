@@ -6,7 +6,7 @@ import os
 import sys
 
 from channel import Source, make_burst
-from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, detect
+from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, SIGNED, UNSIGNED, detect
 from symbols import LEFT_DATA, MOD32, RIGHT_DATA
 from vectors import case_text
 
@@ -18,11 +18,14 @@ CI_LOW_DB = 6.0
 CI_HIGH_DB = 10.0
 LEVEL = 600.0
 
-# name, seed, bursts as (carrier, slot, mod, scaling step)
+# name, seed, bursts as (carrier, slot, mod, scaling step), with the soft format as an optional
+# fifth entry (unsigned if left out)
 # A scaling step of 1 repeats the previous burst's samples and header with every scaling one
 # higher, so the testbench can tell which configuration a frame was made with.
 M16 = 0
 M32 = MOD32
+S = SIGNED
+U = UNSIGNED
 CASES = (
     ("c16", 16, [(0, 1, M16, 0), (1, 4, M16, 0), (2, 6, M16, 0)]),
     ("c32", 32, [(0, 2, M32, 0), (1, 5, M32, 0), (2, 7, M32, 0)]),
@@ -31,6 +34,7 @@ CASES = (
     ("config", 2, [(3, 3, M32, 0), (3, 3, M32, 1)]),
     ("workload", 8, [(0, 0, M32, 0), (1, 1, M32, 0), (2, 2, M32, 0), (3, 3, M32, 0),
                      (0, 4, M32, 0), (1, 5, M32, 0), (2, 6, M32, 0), (3, 7, M32, 0)]),
+    ("signed", 60, [(0, 3, M16, 0, S), (1, 6, M16, 0, U), (2, 1, M32, 0, S), (3, 4, M32, 0, U)]),
 )
 
 
@@ -38,11 +42,12 @@ def make_case(seed, bursts, snr_db=SNR_DB):
     """Bursts of one case with their model results and true data."""
     source = Source(seed)
     made = []
-    for carrier, slot, mod, step in bursts:
+    for carrier, slot, mod, step, *rest in bursts:
+        soft_signed = rest[0] if rest else UNSIGNED
         if step and made:
             burst, truth, _ = made[-1]
             burst = dataclasses.replace(burst, in_shift=burst.in_shift + step, bm_shift=burst.bm_shift + step,
-                                        so_shift=burst.so_shift + step)
+                                        so_shift=burst.so_shift + step, soft_signed=soft_signed)
             made.append((burst, truth, detect(burst)))
             continue
         tsc = source.choice(range(8))
@@ -51,6 +56,7 @@ def make_case(seed, bursts, snr_db=SNR_DB):
         burst, truth = make_burst(source, carrier, slot, mod, tsc, itsc, snr_db, ci_db, LEVEL,
                                   RESET_IN_SHIFT + step, RESET_BM_SHIFT + step,
                                   RESET_SO_SHIFT + step)
+        burst = dataclasses.replace(burst, soft_signed=soft_signed)
         made.append((burst, truth, detect(burst)))
     return made
 

@@ -1,8 +1,10 @@
 # Self-test of the reference model: python3 model/test_model.py
 
+import dataclasses
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -11,7 +13,7 @@ import make_vectors
 import timing
 import trellis
 from channel import Source, make_burst
-from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, detect, split_estimate
+from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, SIGNED, UNSIGNED, detect, split_estimate
 from soft_output import soft_bytes, trace
 from symbols import (LEFT_DATA, MOD16, MOD32, RIGHT_DATA, index, interferer_known, label,
                      label_bits, phase, point, sign_bit, subset, valid_indices, wanted_known)
@@ -81,6 +83,47 @@ def test_soft_bytes_and_frame():
     assert frame.pack([1, 2, 3, 4, 5]) == [0x04030201, 0x05]
     assert frame.header(3, 7, 1) == 0x3F
     assert frame.header(3, 7, 1, 1) == 0x7F
+    assert frame.header(3, 7, 1, signed=1) == 0xBF
+    assert frame.header(0, 0, 0, 1, 1) == 0xC0
+
+
+def test_signed_bytes():
+    # Full confidence, zero confidence and a few values between, for both hard bits
+    assert frame.signed_byte(0x3F) == 0x3F
+    assert frame.signed_byte(0xBF) == 0xC1
+    assert frame.signed_byte(0x00) == 0x00
+    assert frame.signed_byte(0x80) == 0x00
+    assert frame.signed_byte(0x01) == 0x01
+    assert frame.signed_byte(0x81) == 0xFF
+    assert frame.signed_byte(0x02) == 0x02
+    assert frame.signed_byte(0x82) == 0xFE
+    assert frame.signed_byte(0x20) == 0x20
+    assert frame.signed_byte(0xA0) == 0xE0
+    assert frame.signed_byte(0x9F) == 0xE1
+    for hard in (0, 1):
+        for rel in range(64):
+            value = frame.signed_byte((hard << 7) | rel)
+            assert value - 256 * (value >> 7) == (-rel if hard else rel)
+
+
+def test_signed_frames():
+    # The same burst in both formats: header bit 7 and every soft byte converted, nothing else
+    source = Source(13)
+    for mod in (MOD16, MOD32):
+        burst, _ = make_burst(source, 2, 5, mod, 1, 6, 20.0, 6.0, 600.0)
+        assert burst.soft_signed == UNSIGNED
+        plain = detect(burst).words
+        signed = detect(dataclasses.replace(burst, soft_signed=SIGNED)).words
+        assert len(signed) == len(plain)
+        assert plain[0] >> 7 == 0
+        assert signed[0] == plain[0] | 0x80
+        strong = 0
+        for word, other in zip(plain[1:], signed[1:]):
+            for j in range(4):
+                value = (word >> (8 * j)) & 0xFF
+                assert (other >> (8 * j)) & 0xFF == frame.signed_byte(value)
+                strong += (value & 0x3F) == 63
+        assert 0 < strong < 4 * (len(plain) - 1)
 
 
 def test_select_against_search():
@@ -221,21 +264,40 @@ def test_vector_scaling():
     assert reset == (8, 8, 2)
     shifts = [(burst.in_shift, burst.bm_shift, burst.so_shift) for burst, _ in entries]
     assert shifts == [reset, tuple(value + 1 for value in reset)]
-    for name in ("c16", "c32", "mixed", "workload"):
+    for name in ("c16", "c32", "mixed", "workload", "signed"):
         for burst, words in read_case(os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex")):
             assert (burst.in_shift, burst.bm_shift, burst.so_shift) == reset, name
-            assert words[0] >> 7 == 0, name
+            assert words[0] >> 8 == 0, name
+            assert (words[0] >> 7) & 1 == burst.soft_signed, name
+    for burst, _ in entries:
+        assert burst.soft_signed == UNSIGNED
+
+
+def test_signed_case():
+    # Each modulation in both formats, the format changing from every frame to the next
+    entries = read_case(os.path.join(make_vectors.CASES_DIRECTORY, "signed.hex"))
+    assert [(burst.mod, burst.soft_signed) for burst, _ in entries] == [
+        (MOD16, SIGNED), (MOD16, UNSIGNED), (MOD32, SIGNED), (MOD32, UNSIGNED)]
+    with open(os.path.join(make_vectors.CASES_DIRECTORY, "signed.hex")) as handle:
+        headers = [int(line, 16) for line in handle.read().split() if int(line, 16) >> 56 == 0xB0]
+    assert [(line >> 28) & 1 for line in headers] == [1, 0, 1, 0]
+    for name in ("c16", "c32", "mixed", "config", "workload"):
+        with open(os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex")) as handle:
+            assert all((int(line, 16) >> 28) & 1 == 0 for line in handle.read().split()
+                       if int(line, 16) >> 56 == 0xB0), name
 
 
 def test_vector_round_trip():
-    made = make_vectors.make_case(11, [(2, 5, MOD16, 0), (1, 3, MOD32, 1)])
+    made = make_vectors.make_case(11, [(2, 5, MOD16, 0), (1, 3, MOD32, 1), (0, 2, MOD32, 0, SIGNED),
+                                       (3, 1, MOD16, 1, SIGNED)])
     text = case_text([(burst, result.words) for burst, _, result in made])
-    path = "/tmp/jdet_model_round_trip.hex"
-    with open(path, "w") as handle:
-        handle.write(text)
-    entries = read_case(path)
-    os.remove(path)
-    assert len(entries) == 2
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "round_trip.hex")
+        with open(path, "w") as handle:
+            handle.write(text)
+        entries = read_case(path)
+    assert len(entries) == 4
+    assert [burst.soft_signed for burst, _ in entries] == [UNSIGNED, UNSIGNED, SIGNED, SIGNED]
     for (burst, words), (original, _, result) in zip(entries, made):
         assert burst == original
         assert words == result.words

@@ -7,11 +7,14 @@ HEADER = 0xB0
 FRAME = 0xF0
 END = 0xEE
 
+# Format of the frame, the value to program into CTRL[1] before the burst
+SOFT_SIGNED_BIT = 28
+
 
 def header_line(burst):
     return ((HEADER << 56) | burst.carrier | (burst.slot << 2) | (burst.mod << 5) | (burst.tsc << 6)
             | (burst.itsc << 9) | (burst.in_shift << 16) | (burst.bm_shift << 20)
-            | (burst.so_shift << 24))
+            | (burst.so_shift << 24) | (burst.soft_signed << SOFT_SIGNED_BIT))
 
 
 def sample_line(sample):
@@ -50,7 +53,8 @@ def read_case(path):
         for sample in lines[position + 1:position + 149]:
             raw.append((to_signed(sample, 24), to_signed(sample >> 24, 24)))
         burst = Burst(line & 3, (line >> 2) & 7, (line >> 5) & 1, (line >> 6) & 7, (line >> 9) & 7,
-                      raw, (line >> 16) & 15, (line >> 20) & 15, (line >> 24) & 7)
+                      raw, (line >> 16) & 15, (line >> 20) & 15, (line >> 24) & 7,
+                      (line >> SOFT_SIGNED_BIT) & 1)
         position += 149
 
         frame = lines[position]
