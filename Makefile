@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bench early signoff \
+.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof bench early signoff \
     signoff-layout
 
 all: synth
@@ -97,12 +97,22 @@ load-proof:
 	  echo "load-proof passed a load from outside the sequencer"; exit 1; fi
 	@echo "load-proof: load never meets the end of a load, spoiled proof failed"
 
-test: model-test booth-proof clip-proof load-proof bench ci-flow early check-floorplan check-floorplan-spoiled
+# Bit 15 of an ACS candidate metric, which never reaches a decision. The spoiled proof watches
+# bit 14 and must fail in the proof itself, not in reading or elaboration.
+bound-proof:
+	$(YOSYS) -c tests/formal/metric_bound.tcl
+	@if SPOIL=1 $(YOSYS) -c tests/formal/metric_bound.tcl > $(BUILD_DIR)/bound-proof-spoiled.log 2>&1; then \
+	  echo "bound-proof passed a bit that the start metric sets"; exit 1; fi
+	@grep -q "proof did fail" $(BUILD_DIR)/bound-proof-spoiled.log || \
+	  { echo "bound-proof: the spoiled proof stopped before the proof"; exit 1; }
+	@echo "bound-proof: bit 15 of a candidate never reaches a decision, spoiled proof failed"
+
+test: model-test booth-proof clip-proof load-proof bound-proof bench ci-flow early check-floorplan check-floorplan-spoiled
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
-OWN_CHECKS := booth-proof clip-proof load-proof scan-shift xcheck rc-correlation check-margins block-report check-views
+OWN_CHECKS := booth-proof clip-proof load-proof bound-proof scan-shift xcheck rc-correlation check-margins block-report check-views
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 

@@ -83,10 +83,17 @@ Nothing is pending. What remains weak:
   notes, "Timing models").
 - The block's own wire uses up to 293 of the kit's antenna side-area ratio of 400 on
   `scan_en`, so the chip has little met2 or met3 left before it needs a diode at some pins.
-- Mutants 19 (bit 15 of an ACS candidate metric) and 108 (`u_acs.running` never reset)
-  survive with neither a killing test nor a proof. The metric bound and the overwrite of the
-  extra clocking rest on argument only. Mutants 23 and 105 are proved to change no output
-  (`make clip-proof`, `make load-proof`), which sign-off does not read.
+- Mutant 108 (`u_acs.running` never reset) survives with neither a killing test nor a proof.
+  A `running` left high by a core reset only keeps the ACS, table lookup and lane clocks
+  running until the next start, and each register that these clocks move is written again
+  after the start before its value can reach a decision, so no port shows it. The reset_core
+  run already resets the core in mid-trellis and offers a burst in the first cycle after, and
+  its frame is right with the mutant too. That overwrite rests on argument only: it compares
+  two copies of the unit, which sign-off's own proof does not decide.
+- Mutants 19 (bit 15 of state 6's candidate metric into `best`), 23 and 105 are proved to
+  change no output (`make bound-proof`, `make clip-proof`, `make load-proof`), which sign-off
+  does not read. A candidate stays below 20,480 from the first candidate of a trellis on, and
+  the bests written before it are replaced before any capture.
 - The bench check of the double drop sees the +2 at once but cannot see from outside that
   DROPPED changes exactly two edges after the handshake.
 - The per-bit reliability keeps one rival per state, and the block is 50% over the planned
@@ -117,7 +124,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
 | `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back against flat timing with the sign-off derates |
 | `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
-| `make booth-proof`, `make clip-proof`, `make load-proof` | proofs of the estimator's constant product bits and of two mutants that change no output |
+| `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof` | proofs of the estimator's constant product bits and of three mutants that change no output |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, in Icarus on the final netlist |
 | `make rc-correlation`, `make check-margins`, `make block-report` | global-route estimate against extraction, stage margins against the final slack, and utilization, insertion delay and skew |
 | `make checks-spoiled`, `make timing-checks-spoiled`, `make check-views-spoiled`, `make integration-trial-spoiled` | each own check run on a bad input, passing only when the check fails |
@@ -135,7 +142,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | model/ | bit-exact Python reference model and vector generator |
 | tests/cases/ | test vectors written by the model |
 | tests/gate/ | gate-level scan shift and reset testbenches |
-| tests/formal/ | proof of the estimator's constant product bits |
+| tests/formal/ | proofs of the estimator's constant product bits and of the mutants that change no output |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | technology set-up, synthesis and layout scripts, one per stage, and their make rules |
 | scripts/ | the floorplan and scan check, and the timing checks |
