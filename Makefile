@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof bench early signoff \
+.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof bench early signoff \
     signoff-layout
 
 all: synth
@@ -107,12 +107,22 @@ bound-proof:
 	  { echo "bound-proof: the spoiled proof stopped before the proof"; exit 1; }
 	@echo "bound-proof: bit 15 of a candidate never reaches a decision, spoiled proof failed"
 
-test: model-test booth-proof clip-proof load-proof bound-proof bench ci-flow early check-floorplan check-floorplan-spoiled
+# Sine bits of the tables' interferer multiplier without their reset. The spoiled proof also
+# drops the load's setting of them and must fail with a counterexample, not in reading.
+reset-proof:
+	$(YOSYS) -c tests/formal/multiplier_reset.tcl
+	@if SPOIL=1 $(YOSYS) -c tests/formal/multiplier_reset.tcl > $(BUILD_DIR)/reset-proof-spoiled.log 2>&1; then \
+	  echo "reset-proof passed a load that leaves the sine bits"; exit 1; fi
+	@grep -q "sine bits differ from the design's in frame" $(BUILD_DIR)/reset-proof-spoiled.log || \
+	  { echo "reset-proof: the spoiled proof stopped before the proof"; exit 1; }
+	@echo "reset-proof: the sine bits are set before every read, spoiled proof failed"
+
+test: model-test booth-proof clip-proof load-proof bound-proof reset-proof bench ci-flow early check-floorplan check-floorplan-spoiled
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
-OWN_CHECKS := booth-proof clip-proof load-proof bound-proof scan-shift xcheck rc-correlation check-margins block-report check-views
+OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof scan-shift xcheck rc-correlation check-margins block-report check-views
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 

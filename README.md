@@ -94,6 +94,7 @@ Nothing is pending. What remains weak:
   change no output (`make bound-proof`, `make clip-proof`, `make load-proof`), which sign-off
   does not read. A candidate stays below 20,480 from the first candidate of a trellis on, and
   the bests written before it are replaced before any capture.
+  Mutant 106 of the release 1.1 draw (`u_tables.sin_bits` never reset) is proved by `make reset-proof`.
 - The bench check of the double drop sees the +2 at once but cannot see from outside that
   DROPPED changes exactly two edges after the handshake.
 - The per-bit reliability keeps one rival per state, and the block is 50% over the planned
@@ -124,7 +125,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
 | `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back against flat timing with the sign-off derates |
 | `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
-| `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof` | proofs of the estimator's constant product bits and of three mutants that change no output |
+| `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof`, `make reset-proof` | proofs of the estimator's constant product bits and of four mutants that change no output |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, in Icarus on the final netlist |
 | `make rc-correlation`, `make check-margins`, `make block-report` | global-route estimate against extraction, stage margins against the final slack, and utilization, insertion delay and skew |
 | `make checks-spoiled`, `make timing-checks-spoiled`, `make check-views-spoiled`, `make integration-trial-spoiled` | each own check run on a bad input, passing only when the check fails |
