@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof bench early signoff \
+.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof bench eco-bench early signoff \
     signoff-layout
 
 all: synth
@@ -73,6 +73,10 @@ model-test:
 bench:
 	signoff run signoff/jdet.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/bench
 
+# The same checks of the ECO's patched RTL and bench
+eco-bench: eco-sources
+	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco-bench
+
 early: $(RESULTS_DIR)/3_3_dpl.odb
 	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_3_dpl.odb --out $(SIGNOFF_OUT)/early
 
@@ -117,7 +121,7 @@ reset-proof:
 	  { echo "reset-proof: the spoiled proof stopped before the proof"; exit 1; }
 	@echo "reset-proof: the sine bits are set before every read, spoiled proof failed"
 
-test: model-test booth-proof clip-proof load-proof bound-proof reset-proof bench ci-flow early check-floorplan check-floorplan-spoiled
+test: model-test booth-proof clip-proof load-proof bound-proof reset-proof bench eco-bench ci-flow early check-floorplan check-floorplan-spoiled
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
@@ -126,10 +130,11 @@ OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof scan-shi
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
-signoff: signoff-layout
+signoff: signoff-layout eco-layout eco-views
 	@status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/jdet.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jdet || status=1; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO) || status=1; \
 	exit $$status
 
 clean:
@@ -141,3 +146,4 @@ include flow/checks.mk
 include flow/timing.mk
 include flow/views.mk
 include flow/trial.mk
+include flow/eco.mk

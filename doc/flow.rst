@@ -321,3 +321,74 @@ Sign-off read the same worst setup on ``full-pass-7`` and a worst hold 4 ps
 lower, +0.046 ns at ff (``haddr[4]`` to ``u_ahb.write_index[2]_reg``). The
 ECO stage's hold target of 0.05 ns is therefore met by the flow's own
 timing but not quite by sign-off's, although no path fails.
+
+Functional ECO
+--------------
+
+A change of function after a release is built as an ECO on the released
+database, so the release's sources, constraints and stage scripts stay as
+they are and ``make`` still rebuilds the release. The first one is release
+1.1, the signed soft output (``make eco-layout``, build/jdet-soft-signed,
+rules in flow/eco.mk).
+
+================= ========================= ====================================
+step              script                    writes (build/jdet-soft-signed)
+================= ========================= ====================================
+patched sources   ``make eco-sources``      src/rtl and src/tb, the release's
+                                            sources with eco/soft_signed.patch
+                                            and eco/jdet_tb.patch applied
+synthesis         flow/synth/synth.tcl      1_synth.v, with the release's
+                                            settings
+cones             flow/eco/cones.py         eco_patch.tcl, 5_1_cones.rpt
+cone copy         flow/eco/cone_copy.tcl    5_2_drt.odb, scan_chains.txt,
+                                            5_2_cone_copy.rpt
+extraction,       the release's stage       5_2_drt and 6_final SPEF,
+repair, final     scripts with this folder  5_3_eco.odb, 6_final.odb, .v, .def,
+views, GDS        as RESULTS_DIR            6_final.gds, views/
+================= ========================= ====================================
+
+flow/eco/cones.py compares the new synthesis with the released final
+netlist. Register names match between the two, but gate and net names do
+not, so every net gets a signature: its values under 8,192 random
+assignments of the register outputs, input ports and SRAM outputs, shared
+by name between the two netlists (a quarter of them uniform, the rest with
+ones at 1/8, 1/32 and 31/32, so that decodes see their rare cases).
+Synthesis numbers a few registers, and those numbers move when an earlier
+unit changes size, so numbered registers are paired within their unit in
+the order of their numbers, and the netlist that sign-off compares with
+(1_synth_named.v) gives them their released names. A register input is
+unchanged when its structure is the same in both netlists, buffers, drive
+strengths and swaps of like pins aside, and changed when its signature
+differs. Yosys proves every other input, because a signature can miss a
+difference behind a wide decode: on the release 1.1 ECO 4,361 inputs went
+to a proof and one of them, ``u_ahb.hrdata[1]``, had changed. A register
+that the release lacks is new. A changed clock or gate enable, SRAM input or
+output port stops the script, since the method does not handle them. The
+cone of each changed input is copied from the new netlist back to the
+nearest nets whose function a released net already carries, and Yosys
+proves each such net equal before it is reused. Sign-off's equivalence
+check of the final netlist against the new synthesis has the last word.
+
+flow/eco/cone_copy.tcl applies the patch to the released database. It
+creates the copied cells, connects each changed register input to its new
+cone, and removes every cell that then drives nothing, back to the
+registers, ports and SRAMs that stay. New registers become scan flops of
+the same drive. New cells start at the mean place of the cells they
+connect to, and new registers at the mean of their bus's other bits. A pin
+that reuses a released net takes the nearest of the nets with that function,
+and an SRAM output only when no other is left, since its pins allow little
+load. A reused net that gains four or more pins, or any pin behind an SRAM
+output, gets a buffer for them. ``detailed_placement`` then legalizes the new
+cells with every released cell locked. A
+new register takes its clock from the leaf net of the nearest register
+that shares its clock and gate enable in the new netlist. New hclk
+registers join the hclk chain. New clk_core registers join the core chains
+so that those stay within one register of each other, each next to the
+nearest member of a free chain. Cells of the old cones are removed before the incremental global route
+starts and everything new is made after it, so that the router sees every
+net the patch changes. Every net with a changed pin loses its wires, and
+the incremental global and detailed route then route them with the rest in
+place, followed by up to three antenna rounds. The stage fails on a router
+marker, an antenna net or a signal net left without wires. The release's
+repair stage (flow/layout/eco.tcl) then times the result at three corners
+and repairs it to the release's stage margins.

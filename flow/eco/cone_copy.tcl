@@ -1,0 +1,697 @@
+# Functional ECO: copies the cones that flow/eco/cones.py found into the released database
+source flow/layout/load.tcl
+source flow/layout/tree.tcl
+source flow/margins.tcl
+
+set start $::env(ECO_START)
+read_db $start/6_final.odb
+source flow/tech/tech.tcl
+read_tree_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+source $build/eco_patch.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+set report $reports/5_2_cone_copy.rpt
+file delete $report
+
+set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc lookup_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+  }
+  return $inst
+}
+
+proc find_inst {name} {
+  set inst [lookup_inst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return $master
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fillers out, and the router's view of the routed design kept
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getPlacementStatus]
+}
+
+# Nets whose routing the patch invalidates
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# New nets, ties and references to routed nets
+set added {}
+set new_nets [dict create]
+set ties 0
+proc reference_net {reference} {
+  global new_nets ties block prefix added
+  lassign $reference kind first second
+  switch $kind {
+    new {
+      if {![dict exists $new_nets $first]} {
+        dict set new_nets $first [odb::dbNet_create $block $first]
+      }
+      return [dict get $new_nets $first]
+    }
+    pin {
+      set iterm [[find_inst $first] findITerm $second]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no net on $first/$second"
+      }
+      touch [$iterm getNet]
+      return [$iterm getNet]
+    }
+    tie {
+      incr ties
+      set tie [odb::dbInst_create $block [find_master sky130_fd_sc_hd__conb_1] ${prefix}_tie_$ties]
+      lappend ::added $tie
+      set net [odb::dbNet_create $block ${prefix}_tie_net_$ties]
+      [$tie findITerm [expr {$first ? "HI" : "LO"}]] connect $net
+      return $net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+# A pin whose function several routed nets carry is connected once the cells are placed, to the
+# nearest of them
+set deferred {}
+proc connect_pin {iterm reference} {
+  if {[lindex $reference 0] eq "pins"} {
+    lappend ::deferred [list $iterm [lrange $reference 1 end]]
+  } else {
+    $iterm connect [reference_net $reference]
+  }
+}
+
+proc connect_pins {inst pins} {
+  foreach {pin reference} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "[$inst getName] has no pin $pin"
+    }
+    connect_pin $iterm $reference
+  }
+}
+
+# Old cones of the changed registers
+# Their inputs are cut first and the cells left without a load are removed before the router
+# takes its view of the design. New cells and connections come after that, so the incremental
+# route sees every net that they change.
+set swept_nets {}
+set cut {}
+foreach rewire $eco_rewires {
+  lassign $rewire name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  touch $old
+  lappend swept_nets $old
+  lappend cut [list $iterm $reference]
+}
+
+# Dead logic
+# A cell whose outputs no longer drive anything is removed, from the old cones back to the
+# registers, ports and SRAMs that remain. A first pass only marks the cells. Where every net
+# that the patch may reuse for a pin lies in the marked cells, the best ranked one is kept, and
+# the marking is repeated until no reused function is lost.
+proc removable {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {__s?df|__s?dlclkp|__conb} [$master getName]]}]
+}
+
+proc dead_cells {nets kept} {
+  set loads [dict create]
+  set dead [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver "NULL"
+    if {![dict exists $loads $net]} {
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+        }
+      }
+      dict set loads $net $count
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[dict get $loads $net] > 0 || $driver eq "NULL" || [dict exists $dead $driver]
+        || [dict exists $kept [$driver getName]] || ![removable $driver]} {
+      continue
+    }
+    set live 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set live 1
+      }
+    }
+    if {$live} {
+      continue
+    }
+    dict set dead $driver 1
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        if {![dict exists $loads $input]} {
+          set count 0
+          foreach other [$input getITerms] {
+            if {[$other isInputSignal]} {
+              incr count
+            }
+          }
+          dict set loads $input $count
+        }
+        dict incr loads $input -1
+        lappend nets $input
+      }
+    }
+  }
+  return [dict keys $dead]
+}
+
+set reused_candidates {}
+foreach cell $eco_cells {
+  foreach {pin reference} [lindex $cell 2] {
+    if {[lindex $reference 0] eq "pins"} {
+      lappend reused_candidates [lrange $reference 1 end]
+    }
+  }
+}
+foreach register $eco_registers {
+  foreach {pin reference} [lindex $register 4] {
+    if {[lindex $reference 0] eq "pins"} {
+      lappend reused_candidates [lrange $reference 1 end]
+    }
+  }
+}
+foreach rewire $eco_rewires {
+  if {[lindex $rewire 2 0] eq "pins"} {
+    lappend reused_candidates [lrange [lindex $rewire 2] 1 end]
+  }
+}
+
+set kept [dict create]
+while 1 {
+  set dead [dict create]
+  foreach inst [dead_cells $swept_nets $kept] {
+    dict set dead [$inst getName] 1
+  }
+  set added_kept 0
+  foreach candidates $reused_candidates {
+    set alive 0
+    foreach candidate $candidates {
+      set inst [lookup_inst [lindex $candidate 0]]
+      if {$inst ne "NULL" && ![dict exists $dead [$inst getName]]} {
+        set alive 1
+        break
+      }
+    }
+    if {!$alive} {
+      dict set kept [[find_inst [lindex $candidates 0 0]] getName] 1
+      set added_kept 1
+    }
+  }
+  if {!$added_kept} {
+    break
+  }
+}
+
+set removed {}
+foreach inst [dead_cells $swept_nets $kept] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      touch $net
+    }
+  }
+}
+foreach inst [dead_cells $swept_nets $kept] {
+  lappend removed [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      dict unset touched [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+append_title $report "cells of the old cones kept for reuse: [dict size $kept]"
+
+# The router's view of the design from here on
+global_route -start_incremental
+
+# Copied cones
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [find_master $master] [db_name $name]]
+  connect_pins $inst $pins
+  lappend added $inst
+}
+
+# New registers as scan flops
+set registers {}
+foreach register $eco_registers {
+  lassign $register name master clock peers pins
+  set inst [odb::dbInst_create $block [find_master $master] [db_name $name]]
+  connect_pins $inst $pins
+  lappend added $inst
+  lappend registers [list $inst $clock $peers]
+}
+
+# Changed registers take their new cones
+foreach item $cut {
+  lassign $item iterm reference
+  connect_pin $iterm $reference
+}
+
+# Starting places
+# A new register starts at the mean place of the bits of its bus where it has any. Other new
+# cells start at the mean of their inputs' drivers and their output's loads, new cells included,
+# so a cone settles between its registers.
+set buses [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {"\\" ""} [$inst getName]]
+  if {[regexp {^(.*)\[\d+\](_reg)$} $name -> base suffix]} {
+    dict lappend buses $base$suffix $inst
+  }
+}
+set position [dict create]
+foreach register $eco_registers {
+  set name [lindex $register 0]
+  if {[regexp {^(.*)\[\d+\](_reg)$} $name -> base suffix] && [dict exists $buses $base$suffix]} {
+    set xs {}
+    set ys {}
+    foreach sibling [dict get $buses $base$suffix] {
+      if {[dict exists $placed_before [$sibling getName]]} {
+        lassign [center $sibling] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set position [db_name $name] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+set anchored [dict keys $position]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added {
+    if {[$inst getName] in $anchored} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])
+            || ([$iterm isOutputSignal] && ![$other isInputSignal])} {
+          continue
+        }
+        set key [$neighbour getName]
+        if {[dict exists $position $key]} {
+          lassign [dict get $position $key] x y
+        } elseif {[dict exists $placed_before $key]} {
+          lassign [center $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set position [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $position [$inst getName]]} {
+    error "no place for [$inst getName]"
+  }
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Reused nets
+# Candidates come ranked, SRAM outputs last, and an SRAM output is taken only when it is the one
+# candidate left, because its pins allow little load. Candidates in the removed cones are gone.
+set new_loads [dict create]
+foreach item $deferred {
+  lassign $item iterm candidates
+  lassign [center [$iterm getInst]] x y
+  set drivers {}
+  foreach candidate $candidates {
+    set driver [lookup_inst [lindex $candidate 0]]
+    if {$driver ne "NULL"} {
+      lappend drivers [list $driver {*}$candidate]
+    }
+  }
+  # Weak drivers last: a delay cell of hold repair or a buffer of the smallest drive is taken only
+  # when nothing else carries the function. In the run eco-3 three new resets went to one
+  # buf_1 of the reset tree and its net reached 5.8 ns of slew at ss.
+  set strong {}
+  foreach candidate $drivers {
+    if {![regexp {__(dlygate|dlymetal|clkdlybuf)|__(buf|clkbuf)_1$} [[[lindex $candidate 0] getMaster] getName]]} {
+      lappend strong $candidate
+    }
+  }
+  if {[llength $strong] > 0} {
+    set drivers $strong
+  }
+  set best ""
+  foreach candidate $drivers {
+    lassign $candidate driver name pin
+    if {[[$driver getMaster] isBlock] && [llength $drivers] > 1} {
+      continue
+    }
+    lassign [center $driver] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $name $pin]
+    }
+  }
+  if {$best eq ""} {
+    error "no candidate net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set net [reference_net [list pin [lindex $best 1] [lindex $best 2]]]
+  $iterm connect $net
+  dict lappend new_loads [$net getName] $iterm
+}
+append_title $report "pins on reused nets: [llength $deferred]"
+
+# Buffers for the new loads
+# A reused net can take many new pins: in the run eco-2 one decode of the release fed 46 new
+# cells and reached 2.3 ns of slew at ss. A net that gains four or more pins, or any pin
+# behind an SRAM output, gets a buffer of its own for them, placed at their mean.
+set buffers 0
+dict for {name iterms} $new_loads {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[llength $iterms] < 4 && ![[$driver getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  incr buffers
+  set master [find_master [expr {[llength $iterms] > 12 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]]
+  set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$buffers]
+  set output [odb::dbNet_create $block ${prefix}_buffer_net_$buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  touch $output
+  append_title $report "buffer ${prefix}_buffer_$buffers for [llength $iterms] new pins on $name"
+}
+
+
+# Legal places with every released cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# Clock of each new register from the nearest leaf net that clocks its peers
+foreach register $registers {
+  lassign $register inst clock peers
+  lassign [center $inst] x y
+  set best ""
+  foreach peer $peers {
+    lassign [center [find_inst $peer]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $peer]
+    }
+  }
+  set leaf [[[find_inst [lindex $best 1]] findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  touch $leaf
+  append_title $report [format "clock: %s on %s beside %s (%.1f um)" [$inst getName] [$leaf getName] \
+    [lindex $best 1] [dbu [lindex $best 0]]]
+}
+
+# Scan chains
+# The release's chain list gives each chain's order. New hclk registers join the hclk chain.
+# New clk_core registers are spread so that the core chains stay within one register of each
+# other, and within that each goes to the nearest free chain, taken shortest distance first. A
+# register joins its chain after the nearest member that is not the chain's last.
+set chains [dict create]
+set channel [open $start/scan_chains.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict lappend chains [lindex $line 0] [lindex $line 1]
+}
+close $channel
+set hclk_chain 7
+
+proc nearest_member {members x y} {
+  set best ""
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    lassign [center [find_inst [lindex $members $index]]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index]
+    }
+  }
+  return $best
+}
+
+set core_registers {}
+set total 0
+set core_chains {}
+dict for {chain members} $chains {
+  if {$chain != $hclk_chain} {
+    lappend core_chains $chain
+    incr total [llength $members]
+  }
+}
+set assignment [dict create]
+set options {}
+foreach register $registers {
+  lassign $register inst clock
+  if {$clock eq "hclk"} {
+    dict set assignment [$inst getName] $hclk_chain
+    continue
+  }
+  lappend core_registers $inst
+  lassign [center $inst] x y
+  foreach chain $core_chains {
+    lappend options [list [lindex [nearest_member [dict get $chains $chain] $x $y] 0] [$inst getName] $chain]
+  }
+}
+incr total [llength $core_registers]
+set low [expr {$total / [llength $core_chains]}]
+set high [expr {$low + ($total % [llength $core_chains] > 0 ? 1 : 0)}]
+set room [dict create]
+set need 0
+foreach chain $core_chains {
+  set length [llength [dict get $chains $chain]]
+  if {$length > $high} {
+    error "chain $chain has $length registers, above the $high that the new registers allow"
+  }
+  dict set room $chain [expr {$high - $length}]
+  incr need [expr {max(0, $low - $length)}]
+}
+set longer [expr {$total - $low * [llength $core_chains]}]
+foreach option [lsort -real -index 0 $options] {
+  lassign $option distance name chain
+  if {[dict exists $assignment $name] || [dict get $room $chain] == 0} {
+    continue
+  }
+  set length [expr {[llength [dict get $chains $chain]] + [dict size [dict filter $assignment value $chain]]}]
+  set pending [expr {[llength $core_registers] - [dict size [dict filter $assignment value {[0-6]}]]}]
+  set short [expr {$length < $low ? 1 : 0}]
+  if {$pending - 1 < $need - $short} {
+    continue
+  }
+  if {$length + 1 == $high && $high > $low} {
+    if {$longer == 0} {
+      continue
+    }
+    incr longer -1
+  }
+  dict set assignment $name $chain
+  dict incr room $chain -1
+  incr need -$short
+}
+
+foreach register [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+  set inst [lindex $register 0]
+  if {![dict exists $assignment [$inst getName]]} {
+    error "no scan chain for [$inst getName]"
+  }
+  set chain [dict get $assignment [$inst getName]]
+  lassign [center $inst] x y
+  set members [dict get $chains $chain]
+  lassign [nearest_member $members $x $y] distance index
+  set before [find_inst [lindex $members $index]]
+  set after [find_inst [lindex $members $index+1]]
+  set scan_in [[$after findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  [$after findITerm SCD] disconnect
+  [$after findITerm SCD] connect $output
+  [$inst findITerm SCD] connect $scan_in
+  [$inst findITerm SCE] connect [[$before findITerm SCE] getNet]
+  touch $scan_in
+  touch $output
+  touch [[$before findITerm SCE] getNet]
+  dict set chains $chain [linsert $members $index+1 [$inst getName]]
+  append_title $report [format "scan: %s in chain %d after %s (%.1f um)" [$inst getName] $chain \
+    [lindex $members $index] [dbu $distance]]
+}
+set channel [open $build/scan_chains.txt w]
+dict for {chain members} $chains {
+  foreach member $members {
+    puts $channel "$chain $member"
+  }
+}
+close $channel
+dict for {chain members} $chains {
+  append_title $report "chain $chain: [llength $members] registers"
+}
+
+# Routing of the touched and new nets
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental
+
+append_title $report "cells added: [llength $added] ([llength $eco_registers] registers, $ties ties)"
+append_title $report "cells removed: [llength $removed]"
+foreach name [lsort $removed] {
+  append_title $report "  removed $name"
+}
+append_title $report "nets routed again: [dict size $touched]"
+
+set route_args [list -output_drc $reports/5_2_cone_markers.rpt -verbose 1 -droute_end_iter 64]
+file delete $reports/5_2_cone_markers.rpt
+detailed_route {*}$route_args
+
+# Antennas
+proc remove_filler_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+set rounds 0
+while {[check_antennas -report_file $reports/5_2_cone_antennas.rpt] > 0 && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  detailed_route {*}$route_args
+  incr rounds
+}
+set antennas [check_antennas -report_file $reports/5_2_cone_antennas.rpt]
+
+filler_placement -prefix FILLER_ $fillers
+global_connect
+check_placement -verbose
+check_supply
+
+# Every signal net with two or more pins must have wires. A net that the incremental global
+# route never saw gets no guide, and the detailed router leaves it out without a marker.
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+append_title $report "signal nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
+
+set markers 0
+if {[file exists $reports/5_2_cone_markers.rpt]} {
+  set channel [open $reports/5_2_cone_markers.rpt]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+append_title $report "antenna repair rounds: $rounds, router markers: $markers, antenna nets: $antennas"
+write_stage 5_2_drt
+puts [exec cat $report]
+if {$markers > 0 || $antennas > 0 || [llength $unrouted] > 0} {
+  error "the cone copy left $markers router markers, $antennas antenna nets and [llength $unrouted] nets without wires"
+}
