@@ -372,6 +372,15 @@ SDC per mode, flat                build/jdet/views/jdet_func.sdc,           no
                                   jdet_shift.sdc
 ================================= ========================================= ==========
 
+Release 1.1 (signed soft output, CTRL bit 1) is an ECO on this layout
+with the same outline, pins, pin order and supply straps. ``make
+eco-layout eco-views`` writes its database, GDS, netlists, SPEF and views
+into build/jdet-soft-signed, and its abstract LEF and Liberty models are
+committed in views/jdet-soft-signed/ under the same file and cell names.
+A chip that takes release 1.1 loads those in place of the ones above, in
+the same way. Its timing figures are in the run record "Signed soft output
+as a functional ECO" in runs/.
+
 The abstract LEF gives the outline, every signal pin on its edge and
 layer, ``VDD`` and ``VSS`` as their 30 and 31 met5 straps from the west to
 the east die edge, and obstructions over the whole die on li1 to met4 with

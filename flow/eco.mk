@@ -191,16 +191,18 @@ eco-scan-shift: $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.txt
 eco-xcheck: $(ECO_DIR)/6_final.v
 	@$(MAKE) --no-print-directory $(ECO_GATE) xcheck
 
+ECO_SPEF := SPEF_MAX=$(ECO_SPEF_ss_100C_1v60) SPEF_NOM=$(ECO_SPEF_tt_025C_1v80) SPEF_MIN=$(ECO_SPEF_ff_n40C_1v95)
+
 eco-block-report:
-	@$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) block-report
+	@$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) $(ECO_SPEF) block-report
 
 eco-check-views:
-	@$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) check-views
+	@$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) $(ECO_SPEF) check-views
 
 # Worst paths through the ECO's logic at each corner
 .PHONY: eco-paths
 eco-paths: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_max.spef $(ECO_DIR)/6_final_nom.spef $(ECO_DIR)/6_final_min.spef
 	@echo "openroad scripts/eco_paths.tcl $(ECO)"
-	@env $(ECO_ENV) ECO_PREFIX=$(ECO_PREFIX) ECO_PATHS_REPORT=$(ECO_REPORT)/7_eco_paths.rpt $(OPENROAD) \
+	@env $(ECO_ENV) $(ECO_SPEF) ECO_PREFIX=$(ECO_PREFIX) ECO_PATHS_REPORT=$(ECO_REPORT)/7_eco_paths.rpt $(OPENROAD) \
 	  scripts/eco_paths.tcl > $(ECO_LOG)/7_eco_paths.log 2>&1 || { tail -n 20 $(ECO_LOG)/7_eco_paths.log; exit 1; }
 	@head -n 22 $(ECO_REPORT)/7_eco_paths.rpt

@@ -27,6 +27,10 @@ full-pass-7       global route +0.669   0.000   +0.045   0          n/a   48.1%,
 full-pass-7       routed       +0.783   0.000   +0.050   0          0     48.1%, 64,086 cells
 signoff-clean     routed       +0.783   0.000   +0.046   0          0     48.1%, 64,086 cells
 views-1.0.1       views        +0.783   0.000   +0.046   0          0     models within 0.0051 ns
+eco-1             ECO routed   +0.785   0.000   +0.051   n/a        n/a   76 nets without wires
+eco-2             ECO routed   +0.784   0.000   +0.051   n/a        n/a   slew 2.28 ns, hrdata[1]
+eco-3             ECO routed   +0.702   0.000   +0.051   n/a        0     reset slew 5.77 ns
+eco-4             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%, 64,291 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -50,3 +54,10 @@ routed database. Both are recorded in the run record "Sign-off from a clean
 checkout", with the clean run that rebuilt ``full-pass-7``'s design inputs.
 Its row gives sign-off's own figures, where hold at ff reads 4 ps below the
 flow's extraction.
+
+The ``eco`` rows are the release 1.1 functional ECO on the release database
+(build/jdet-soft-signed), with the flow's own timing after the repair stage
+and the sign-off failure that sent each run back; they are recorded in the
+run record "Signed soft output as a functional ECO". Overflow does not apply,
+since the ECO routes incrementally, and DRC is sign-off's count where its
+DRC ran.

@@ -41,7 +41,7 @@ foreach corner $corners {
       }
       set path [lindex $paths 0]
       puts $channel [format "%-14s %-6s %-8s %9.3f  %s -> %s" $corner $check $group [expr {[$path slack] * 1e9}] \
-        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
 }

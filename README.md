@@ -52,6 +52,7 @@ are estimates too.
 |---|---|---|---|---|
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
 | 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build, the sign-off run repeated after stale 1.0 models were moved out of the build folder (run record "Views with the block's sign-off timing" in runs/) |
+| 1.1 | see below | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19 and 106 | `SIGNOFF FAIL jdet-soft-signed: 30 passed; failed: electrical` (open in signoff/pending), and `SIGNOFF PASS jdet: 31 passed` for release 1.0 | `signoff run signoff/jdet-soft-signed.toml --record` on `eco-4`; run record "Signed soft output as a functional ECO" |
 
 The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
 and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
@@ -59,6 +60,42 @@ abstract LEF and Liberty models (views/), the final netlists with and without su
 SPEF at max, nominal and min extraction, and flat SDC of both modes, all rebuilt by `make
 signoff`; the integration notes (doc/integration.rst) say how the chip takes them, and the
 flow baseline (doc/flow.rst) gives the stage split, cell lists, RC table and margin table.
+
+## Release 1.1: signed soft output
+
+Release 1.1 adds the signed soft format (CTRL bit 1, `soft_signed`; interface document,
+"Registers" and "Result port") as a functional ECO on the release 1.0 database. rtl/, tb/,
+the constraints and the layout scripts of release 1.0 are unchanged, and make still rebuilds
+release 1.0. The RTL and bench changes are patches in eco/, and `make eco-layout eco-views`
+builds the ECO in build/jdet-soft-signed (doc/flow.rst, "Functional ECO"; run record "Signed
+soft output as a functional ECO"). It is judged by its own configuration,
+signoff/jdet-soft-signed.toml, with the same locked limits, a `[frozen]` table against the
+release database and goals from the ECO's estimate. Figures are from the layout `eco-4`.
+
+| target | goal | measured | status |
+|---|---|---|---|
+| setup at ss | at least the routed stage's 0.66 ns | +0.783 ns (release 1.0: +0.783) | met |
+| hold | positive at every corner | +0.051 ns at ff, +0.102 at tt, +0.199 at ss | met |
+| ports, pins, pin order, outline, placement, clock tree | kept, but for listed changes | 84 removed cells and 9 new clock sinks listed under `except`; sign-off's frozen check passes | met |
+| cells added, removed, moved; nets rerouted | at most 300, 110, 10; 600 | 254 added, 84 removed, 0 moved or resized; 583 nets rerouted | met |
+| DRC, router markers, antennas | zero | DRC 0, router markers 0, antenna nets 0, LVS clean | met |
+| IR drop and power | reported against 1.0 | 84.13 mW on `test=workload` at tt (1.0: 84.10); IR drop 0.35% on VDD, as in 1.0 (estimates: SRAMs at an assumed 6 mW) | figure |
+| function | bench of both formats, equivalence with the new synthesis, RTL comparison | bench, gate simulation, equivalence and RTL comparison all pass | met |
+| scan and reset | every chain shifts, no unknown output after reset | 9,705 scan flops in 8 chains shift clean, new registers included; four-state check passes | met |
+| verification | the same bars as release 1.0 | 98.8% lines, 96.4% branches; 28 of 30 and 17 of 20 mutants | met |
+| slew | 1.2 ns at ss | 26 pins at up to 1.367 ns on one reset net that the ECO loaded | **open** (signoff/pending) |
+
+The ECO's sign-off run on `eco-4` gives `SIGNOFF FAIL jdet-soft-signed (not signed off): 30
+passed; failed: electrical; not applicable: levels, faults, record`, run before the miss was
+entered in signoff/pending. Release 1.1 is therefore **not signed off**. The new registers'
+resets went to the nearest strong buffer of the release's reset tree, whose net already drove
+15 pins. This was the fourth ECO attempt, each on a different cause (run record), so the miss
+stays listed with its figure and `eco-4` is the release 1.1 database. `signoff run --release`
+was not run on the ECO's configuration, and `make signoff` from a clean checkout was not run
+in one go for this release: the stages and checks ran one at a time on the release 1.0 build.
+The sign-off of release 1.0 on the same commit (`signoff run signoff/jdet.toml --release`)
+gives `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults`.
+
 
 ## What is closed and what is open
 
@@ -73,7 +110,7 @@ incrementally to zero markers. The design review's thirteen cases each have thei
 (doc/design_review.rst). The integration notes (doc/integration.rst) and the flow baseline
 (doc/flow.rst) go with the views.
 
-Nothing is pending. What remains weak:
+Release 1.0 has nothing pending. Release 1.1 has one pending row, the slew of one reset net (above). What remains weak:
 
 - Hold at ff has 46 ps beyond the 50 ps uncertainty by sign-off, 4 ps under the routed
   stage's 0.05 ns target, which the flow's own extraction read as met.
@@ -95,6 +132,11 @@ Nothing is pending. What remains weak:
   does not read. A candidate stays below 20,480 from the first candidate of a trellis on, and
   the bests written before it are replaced before any capture.
   Mutant 106 of the release 1.1 draw (`u_tables.sin_bits` never reset) is proved by `make reset-proof`.
+- Release 1.1: the ECO's choice of reused nets weighs their driver's strength but not the load
+  they already carry (the pending slew), and the ECO's stages were built from the cone
+  analysis on once, not from an empty build folder. The bench of the signed format was judged by
+  hand-made faults, since no drawn mutant lies in the new logic, and an AHB reset with the
+  field set is not tested.
 - The bench check of the double drop sees the +2 at once but cannot see from outside that
   DROPPED changes exactly two edges after the handshake.
 - The per-bit reliability keeps one rival per state, and the block is 50% over the planned
@@ -119,11 +161,14 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, run by CI: model self-test, `make booth-proof`, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies |
-| `make signoff` | the whole block from a clean checkout to GDS and views, the flow's own checks and the full sign-off run; `SIGNOFF_FLAGS=--record` or `--release` pass on. From an empty build folder at eight threads it took 5,254 s in `signoff-clean`; it varies with the machine, and a rerun on another machine of the same kind took 2 h 44 min |
+| `make test` | the landing checks, run by CI: model self-test, the proofs, `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 and of the ECO (`make eco-bench`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies |
+| `make signoff` | the whole block from a clean checkout to GDS and views, the release 1.1 ECO and its views, the flow's own checks on both databases and both sign-off runs (`jdet` and `jdet-soft-signed`); `SIGNOFF_FLAGS=--record` or `--release` pass on. From an empty build folder at eight threads it took 5,254 s in `signoff-clean`; it varies with the machine, and a rerun on another machine of the same kind took 2 h 44 min |
 | `make synth`, `make place`, `make cts`, `make grt`, `make drt` | synthesis and the layout stages, each restarting from the stage whose inputs changed |
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
 | `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back against flat timing with the sign-off derates |
+| `make eco-sources`, `make eco-layout`, `make eco-views` | release 1.1: the patched RTL and bench, and the ECO on the release database in build/jdet-soft-signed (synthesis, cones, cone copy, repair, final database, GDS) and its views |
+| `make eco-bench` | `signoff run --only lock,design,bench,coverage,mutants` of the ECO's configuration (in `make test`) |
+| `make eco-scan-shift`, `make eco-xcheck`, `make eco-block-report`, `make eco-check-views`, `make eco-paths` | the flow's own checks on the ECO's database, and its worst paths through the new logic at each corner |
 | `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
 | `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof`, `make reset-proof` | proofs of the estimator's constant product bits and of four mutants that change no output |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, in Icarus on the final netlist |
@@ -141,6 +186,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | rtl/ | SystemVerilog, one module per file; top `jdet` |
 | tb/ | top-level testbench |
 | model/ | bit-exact Python reference model and vector generator |
+| eco/ | release 1.1: patches of the RTL and the bench, and the design file of the patched sources |
 | tests/cases/ | test vectors written by the model |
 | tests/gate/ | gate-level scan shift and reset testbenches |
 | tests/formal/ | proofs of the estimator's constant product bits and of the mutants that change no output |
