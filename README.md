@@ -52,7 +52,7 @@ are estimates too.
 |---|---|---|---|---|
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
 | 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build, the sign-off run repeated after stale 1.0 models were moved out of the build folder (run record "Views with the block's sign-off timing" in runs/) |
-| 1.1 | see below | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19 and 106 | `SIGNOFF FAIL jdet-soft-signed: 30 passed; failed: electrical` (open in signoff/pending), and `SIGNOFF PASS jdet: 31 passed` for release 1.0 | `signoff run signoff/jdet-soft-signed.toml --record` on `eco-4`; run record "Signed soft output as a functional ECO" |
+| 1.1 | 5804073 | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19 and 106 | `SIGNOFF OPEN jdet-soft-signed: 31 passed; open: electrical`, and `SIGNOFF PASS jdet: 31 passed` for release 1.0 | `signoff run signoff/jdet-soft-signed.toml --record` on `eco-4`; run record "Signed soft output as a functional ECO" |
 
 The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
 and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
@@ -85,9 +85,10 @@ release database and goals from the ECO's estimate. Figures are from the layout 
 | verification | the same bars as release 1.0 | 98.8% lines, 96.4% branches; 28 of 30 and 17 of 20 mutants | met |
 | slew | 1.2 ns at ss | 26 pins at up to 1.367 ns on one reset net that the ECO loaded | **open** (signoff/pending) |
 
-The ECO's sign-off run on `eco-4` gives `SIGNOFF FAIL jdet-soft-signed (not signed off): 30
-passed; failed: electrical; not applicable: levels, faults, record`, run before the miss was
-entered in signoff/pending. Release 1.1 is therefore **not signed off**. The new registers'
+The ECO's sign-off run on `eco-4` gave `SIGNOFF FAIL jdet-soft-signed (not signed off): 30
+passed; failed: electrical`, and a second run with the miss in signoff/pending gives `SIGNOFF
+OPEN jdet-soft-signed (not signed off): 31 passed; open: electrical; not applicable: levels,
+faults` (commit 5804073). Release 1.1 is therefore **not signed off**. The new registers'
 resets went to the nearest strong buffer of the release's reset tree, whose net already drove
 15 pins. This was the fourth ECO attempt, each on a different cause (run record), so the miss
 stays listed with its figure and `eco-4` is the release 1.1 database. `signoff run --release`
