@@ -104,6 +104,7 @@ load-proof:
 # Bit 15 of an ACS candidate metric, which never reaches a decision. The spoiled proof watches
 # bit 14 and must fail in the proof itself, not in reading or elaboration.
 bound-proof:
+	@mkdir -p $(BUILD_DIR)
 	$(YOSYS) -c tests/formal/metric_bound.tcl
 	@if SPOIL=1 $(YOSYS) -c tests/formal/metric_bound.tcl > $(BUILD_DIR)/bound-proof-spoiled.log 2>&1; then \
 	  echo "bound-proof passed a bit that the start metric sets"; exit 1; fi
@@ -114,6 +115,7 @@ bound-proof:
 # Sine bits of the tables' interferer multiplier without their reset. The spoiled proof also
 # drops the load's setting of them and must fail with a counterexample, not in reading.
 reset-proof:
+	@mkdir -p $(BUILD_DIR)
 	$(YOSYS) -c tests/formal/multiplier_reset.tcl
 	@if SPOIL=1 $(YOSYS) -c tests/formal/multiplier_reset.tcl > $(BUILD_DIR)/reset-proof-spoiled.log 2>&1; then \
 	  echo "reset-proof passed a load that leaves the sine bits"; exit 1; fi
