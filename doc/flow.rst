@@ -340,6 +340,7 @@ patched sources   ``make eco-sources``      src/rtl and src/tb, the release's
 synthesis         flow/synth/synth.tcl      1_synth.v, with the release's
                                             settings
 cones             flow/eco/cones.py         eco_patch.tcl, 5_1_cones.rpt
+released loads    flow/eco/reuse_loads.tcl  reuse_loads.tcl
 cone copy         flow/eco/cone_copy.tcl    5_2_drt.odb, scan_chains.txt,
                                             5_2_cone_copy.rpt
 extraction,       the release's stage       5_2_drt and 6_final SPEF,
@@ -375,10 +376,18 @@ cone, and removes every cell that then drives nothing, back to the
 registers, ports and SRAMs that stay. New registers become scan flops of
 the same drive. New cells start at the mean place of the cells they
 connect to, and new registers at the mean of their bus's other bits. A pin
-that reuses a released net takes the nearest of the nets with that function,
-and an SRAM output only when no other is left, since its pins allow little
-load. A reused net that gains four or more pins, or any pin behind an SRAM
-output, gets a buffer for them. ``detailed_placement`` then legalizes the new
+that reuses a released net takes the nearest of the nets with that function
+whose load allows it, and an SRAM output only when no other is left, since
+its pins allow little load. The load comes from flow/eco/reuse_loads.tcl,
+which reads each candidate net's worst slew and capacitance at ss from the
+release's database and SPEF in a session of its own (reuse_loads.tcl in the
+ECO's folder). The slew that a net will have is predicted by scaling its
+released slew with its capacitance plus 5 fF a new pin and 0.2 fF a micron
+of new wire, and a candidate is taken only under 0.8 ns, two thirds of the
+1.2 ns limit, because the scaling leaves out the new wire's resistance.
+Where none stays under it, the lowest prediction is taken and the new pins
+get a buffer. A reused net that gains four or more pins, or any pin behind
+an SRAM output, gets a buffer for them as well. ``detailed_placement`` then legalizes the new
 cells with every released cell locked. A
 new register takes its clock from the leaf net of the nearest register
 that shares its clock and gate enable in the new netlist. New hclk

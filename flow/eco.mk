@@ -90,10 +90,20 @@ $(ECO_DIR)/1_synth_named.v: $(ECO_HASH)/synth_named.sha256
 	  { tail -n 20 $(ECO_LOG)/1_synth_named.log; exit 1; }
 	@mv $@.new $@
 
+# Slew and capacitance at ss of the released nets that the cone copy may reuse
+$(ECO_HASH)/reuse_loads.sha256: flow/eco/reuse_loads.tcl flow/eco/patch.tcl flow/layout/tree.tcl $(LAYOUT_COMMON) \
+    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max.spef $(ECO_DIR)/eco_patch.tcl FORCE
+	$(call hash_inputs)
+
+$(ECO_DIR)/reuse_loads.tcl: $(ECO_HASH)/reuse_loads.sha256
+	$(call run_eco,flow/eco/reuse_loads.tcl,5_2_reuse_loads,ECO_START=$(RESULTS_DIR))
+	@grep -h "^reused net candidates" $(ECO_LOG)/5_2_reuse_loads.log
+
 # Cone copy, placement of the new cells, scan, clock and incremental route
 # The result takes the name of the detailed route, which the release's repair stage reads.
-$(ECO_HASH)/cone_copy.sha256: flow/eco/cone_copy.tcl flow/layout/tree.tcl flow/margins.tcl $(LAYOUT_COMMON) \
-    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/scan_chains.txt $(ECO_DIR)/eco_patch.tcl $(ECO_DIR)/1_synth.hier FORCE
+$(ECO_HASH)/cone_copy.sha256: flow/eco/cone_copy.tcl flow/eco/patch.tcl flow/layout/tree.tcl flow/margins.tcl $(LAYOUT_COMMON) \
+    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/scan_chains.txt $(ECO_DIR)/eco_patch.tcl $(ECO_DIR)/reuse_loads.tcl \
+    $(ECO_DIR)/1_synth.hier FORCE
 	$(call hash_inputs,ECO_PREFIX=$(ECO_PREFIX))
 
 $(ECO_DIR)/5_2_drt.odb $(ECO_DIR)/scan_chains.txt &: $(ECO_HASH)/cone_copy.sha256

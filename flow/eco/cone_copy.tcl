@@ -2,6 +2,7 @@
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
 source flow/margins.tcl
+source flow/eco/patch.tcl
 
 set start $::env(ECO_START)
 read_db $start/6_final.odb
@@ -9,6 +10,7 @@ source flow/tech/tech.tcl
 read_tree_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 source $build/eco_patch.tcl
+source $build/reuse_loads.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -211,26 +213,7 @@ proc dead_cells {nets kept} {
   return [dict keys $dead]
 }
 
-set reused_candidates {}
-foreach cell $eco_cells {
-  foreach {pin reference} [lindex $cell 2] {
-    if {[lindex $reference 0] eq "pins"} {
-      lappend reused_candidates [lrange $reference 1 end]
-    }
-  }
-}
-foreach register $eco_registers {
-  foreach {pin reference} [lindex $register 4] {
-    if {[lindex $reference 0] eq "pins"} {
-      lappend reused_candidates [lrange $reference 1 end]
-    }
-  }
-}
-foreach rewire $eco_rewires {
-  if {[lindex $rewire 2 0] eq "pins"} {
-    lappend reused_candidates [lrange [lindex $rewire 2] 1 end]
-  }
-}
+set reused_candidates [eco_candidates]
 
 set kept [dict create]
 while 1 {
@@ -386,7 +369,34 @@ foreach inst $added {
 # Reused nets
 # Candidates come ranked, SRAM outputs last, and an SRAM output is taken only when it is the one
 # candidate left, because its pins allow little load. Candidates in the removed cones are gone.
+#
+# The load that a pin adds counts as well. In the run eco-4 the new resets went to the nearest
+# strong buffer of the reset tree, place5628 (buf_6), whose net already drove 15 pins, and its
+# slew at ss rose to 1.367 ns against the 1.2 ns limit. A candidate's slew is now predicted from
+# its released slew and capacitance at ss, scaled by the capacitance that the new pins add:
+# 5 fF a pin and 0.2 fF a micron of wire from the net's nearest pin. The nearest candidate that
+# stays under 0.8 ns is taken. The scaling leaves out the new wire's resistance, hence a third of
+# the limit in hand. Where no candidate stays under it, the lowest prediction is taken and the
+# net's new pins get a buffer of their own.
+set slew_budget 0.8
+set pin_load 5.0
+set wire_load 0.2
+set added_load [dict create]
+set overloaded [dict create]
 set new_loads [dict create]
+
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach other [$net getITerms] {
+    lassign [center [$other getInst]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
 foreach item $deferred {
   lassign $item iterm candidates
   lassign [center [$iterm getInst]] x y
@@ -410,30 +420,51 @@ foreach item $deferred {
     set drivers $strong
   }
   set best ""
+  set lightest ""
   foreach candidate $drivers {
     lassign $candidate driver name pin
     if {[[$driver getMaster] isBlock] && [llength $drivers] > 1} {
       continue
     }
-    lassign [center $driver] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $name $pin]
+    if {![dict exists $eco_reuse_loads $name/$pin]} {
+      error "no released load for the candidate $name/$pin"
+    }
+    lassign [dict get $eco_reuse_loads $name/$pin] slew capacitance
+    set net [[$driver findITerm $pin] getNet]
+    set distance [nearest_pin $net $x $y]
+    set load [expr {[dict exists $added_load [$net getName]] ? [dict get $added_load [$net getName]] : 0.0}]
+    set load [expr {$load + $pin_load + $wire_load * [dbu $distance]}]
+    set predicted [expr {$slew * ($capacitance + $load) / $capacitance}]
+    set option [list $distance $name $pin $net $load $slew $predicted]
+    if {$predicted <= $slew_budget && ($best eq "" || $distance < [lindex $best 0])} {
+      set best $option
+    }
+    if {$lightest eq "" || $predicted < [lindex $lightest 6]} {
+      set lightest $option
     }
   }
-  if {$best eq ""} {
+  if {$lightest eq ""} {
     error "no candidate net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set net [reference_net [list pin [lindex $best 1] [lindex $best 2]]]
-  $iterm connect $net
+  if {$best eq ""} {
+    set best $lightest
+    dict set overloaded [[lindex $best 3] getName] 1
+  }
+  lassign $best distance name pin net load slew predicted
+  $iterm connect [reference_net [list pin $name $pin]]
+  dict set added_load [$net getName] $load
   dict lappend new_loads [$net getName] $iterm
+  append_title $report [format "reuse: %s/%s on %s (%.1f um), slew at ss %.3f ns, predicted %.3f ns%s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [dbu $distance] $slew $predicted \
+    [expr {[dict exists $overloaded [$net getName]] ? ", over the budget" : ""}]]
 }
 append_title $report "pins on reused nets: [llength $deferred]"
 
 # Buffers for the new loads
 # A reused net can take many new pins: in the run eco-2 one decode of the release fed 46 new
-# cells and reached 2.3 ns of slew at ss. A net that gains four or more pins, or any pin
-# behind an SRAM output, gets a buffer of its own for them, placed at their mean.
+# cells and reached 2.3 ns of slew at ss. A net that gains four or more pins, a net over the
+# slew budget, or any pin behind an SRAM output, gets a buffer of its own for them, placed at
+# their mean.
 set buffers 0
 dict for {name iterms} $new_loads {
   set net [$block findNet $name]
@@ -443,7 +474,7 @@ dict for {name iterms} $new_loads {
       set driver [$iterm getInst]
     }
   }
-  if {[llength $iterms] < 4 && ![[$driver getMaster] isBlock]} {
+  if {[llength $iterms] < 4 && ![[$driver getMaster] isBlock] && ![dict exists $overloaded $name]} {
     continue
   }
   set xs {}

@@ -326,10 +326,10 @@ class Leaves:
     """One random value per leaf name, shared by both netlists.
 
     A quarter of the patterns sets each leaf with probability one half, and the others with 1/8,
-    1/32 and 31/32, so that wide compares and decodes also see their rare cases: on the first
-    ECO the read decode of CTRL (a 10-bit index compare behind a write to the same register)
-    was never true under uniform patterns, and a routed net that differed only there was
-    reused.
+    1/32 and 31/32, so that wide compares and decodes also see their rare cases: in the run
+    eco-2 a read of SCALE in the data phase of a write to SCALE (an address compare behind a
+    write to the same register) never came up under uniform patterns, and a routed net that
+    differed only there was reused.
     """
 
     def __init__(self, seed):
