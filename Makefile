@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof bench eco-bench early signoff \
+.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof bench eco-bench early signoff \
     signoff-layout
 
 all: synth
@@ -123,12 +123,25 @@ reset-proof:
 	  { echo "reset-proof: the spoiled proof stopped before the proof"; exit 1; }
 	@echo "reset-proof: the sine bits are set before every read, spoiled proof failed"
 
-test: model-test booth-proof clip-proof load-proof bound-proof reset-proof bench eco-bench ci-flow early check-floorplan check-floorplan-spoiled
+# Running of the ACS without its reset. The spoiled proof lets best and the rivals keep their
+# marks through the first candidate of a slot and must fail in the proof itself, not in reading.
+running-proof:
+	@mkdir -p $(BUILD_DIR)
+	$(YOSYS) -c tests/formal/acs_running.tcl
+	@if SPOIL=1 $(YOSYS) -c tests/formal/acs_running.tcl > $(BUILD_DIR)/running-proof-spoiled.log 2>&1; then \
+	  echo "running-proof passed marks that the first candidate leaves in place"; exit 1; fi
+	@grep -q "reaches an assertion in frame" $(BUILD_DIR)/running-proof-spoiled.log || \
+	  { echo "running-proof: the spoiled proof stopped before the proof"; exit 1; }
+	@echo "running-proof: no mark of a stale running reaches an output, spoiled proof failed"
+
+# The placement run comes first, because it is the longest with make -j.
+test: ci-flow bench eco-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof early \
+    check-floorplan check-floorplan-spoiled
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
-OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof scan-shift xcheck rc-correlation check-margins block-report check-views
+OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof running-proof scan-shift xcheck rc-correlation check-margins block-report check-views
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
