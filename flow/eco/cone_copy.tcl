@@ -4,6 +4,107 @@ source flow/layout/tree.tcl
 source flow/margins.tcl
 source flow/eco/patch.tcl
 
+set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+proc remove_filler_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Detailed route, antennas, filler and the stage database
+# The router's first pass can stop on a pin that the patch did not touch (DRT-1231), as it did
+# on u_ctrl.frames[6]_reg/RESET_B in the run eco-5. As in the release's repair stage, the
+# wires of that cell's nets are removed, the database is written, and a new session routes it.
+proc route_and_write {} {
+  global build reports report fillers
+  set block [ord::get_db_block]
+  set route_args [list -output_drc $reports/5_2_cone_markers.rpt -verbose 1 -droute_end_iter 64]
+  file delete $reports/5_2_cone_markers.rpt
+  utl::redirectStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) + 1 : 1}]
+    if {$round > 3} {
+      error "the router found no access to $pin after [expr {$round - 1}] new sessions"
+    }
+    set name [string range $pin 0 [string last / $pin]-1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "the router found no access to $pin, and there is no cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    append_title $report "router found no access to $pin, its nets are routed again in a new session"
+    write_db $build/5_2_cone_route.odb
+    set ::env(ECO_ROUTE_ROUND) $round
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco/cone_copy.tcl >@ stdout 2>@ stderr
+    file delete $build/5_2_cone_route.odb
+    return
+  }
+
+  set rounds 0
+  while {[check_antennas -report_file $reports/5_2_cone_antennas.rpt] > 0 && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  set antennas [check_antennas -report_file $reports/5_2_cone_antennas.rpt]
+
+  filler_placement -prefix FILLER_ $fillers
+  global_connect
+  check_placement -verbose
+  check_supply
+
+  # Every signal net with two or more pins must have wires. A net that the incremental global
+  # route never saw gets no guide, and the detailed router leaves it out without a marker.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  append_title $report "signal nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
+
+  set markers 0
+  if {[file exists $reports/5_2_cone_markers.rpt]} {
+    set channel [open $reports/5_2_cone_markers.rpt]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  append_title $report "antenna repair rounds: $rounds, router markers: $markers, antenna nets: $antennas"
+  write_stage 5_2_drt
+  puts [exec cat $report]
+  if {$markers > 0 || $antennas > 0 || [llength $unrouted] > 0} {
+    error "the cone copy left $markers router markers, $antennas antenna nets and [llength $unrouted] nets without wires"
+  }
+}
+
+# Routing again in a new session
+if {[info exists ::env(ECO_ROUTE_ROUND)]} {
+  read_db $build/5_2_cone_route.odb
+  source flow/tech/tech.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+  set report $reports/5_2_cone_copy.rpt
+  route_and_write
+  exit
+}
+
 set start $::env(ECO_START)
 read_db $start/6_final.odb
 source flow/tech/tech.tcl
@@ -17,9 +118,6 @@ set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 set report $reports/5_2_cone_copy.rpt
 file delete $report
-
-set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -55,11 +153,7 @@ proc center {inst} {
 }
 
 # Fillers out, and the router's view of the routed design kept
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_filler_cells
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [$inst getPlacementStatus]
@@ -504,20 +598,24 @@ dict for {name iterms} $new_loads {
 
 
 # Legal places with every released cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize {} {
+  global block placed_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
+legalize
 
 # Clock of each new register from the nearest leaf net that clocks its peers
 foreach register $registers {
@@ -622,6 +720,33 @@ foreach option [lsort -real -index 0 $options] {
   incr need -$short
 }
 
+# Long scan links
+# Chains stay within one register of each other, so a new register can land far from its
+# chain's nearest member. In the run eco-5 u_intake.in_config[11]_reg went 361 um from its
+# chain, and its Q net, with the long scan wire and 16 antenna diodes, reached 1.205 ns of
+# slew at ss on a drive-2 scan flop. A link in or out of a new register that is longer than
+# 100 um gets a buffer beside its driver.
+set scan_reach 100.0
+set scan_buffers 0
+proc scan_buffer {iterm driver} {
+  global block prefix added scan_buffers report
+  set net [$iterm getNet]
+  incr scan_buffers
+  set buffer [odb::dbInst_create $block [find_master sky130_fd_sc_hd__buf_4] ${prefix}_scan_buffer_$scan_buffers]
+  set output [odb::dbNet_create $block ${prefix}_scan_buffer_net_$scan_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  lassign [center $driver] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  touch $net
+  touch $output
+  append_title $report "scan buffer ${prefix}_scan_buffer_$scan_buffers beside [$driver getName] for [[$iterm getInst] getName]"
+}
+
 foreach register [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
   set inst [lindex $register 0]
   if {![dict exists $assignment [$inst getName]]} {
@@ -645,6 +770,16 @@ foreach register [lsort -index 0 -command {apply {{a b} {string compare [$a getN
   dict set chains $chain [linsert $members $index+1 [$inst getName]]
   append_title $report [format "scan: %s in chain %d after %s (%.1f um)" [$inst getName] $chain \
     [lindex $members $index] [dbu $distance]]
+  if {[dbu $distance] > $scan_reach} {
+    scan_buffer [$inst findITerm SCD] $before
+  }
+  lassign [center $after] px py
+  if {[dbu [expr {abs($px - $x) + abs($py - $y)}]] > $scan_reach} {
+    scan_buffer [$after findITerm SCD] $inst
+  }
+}
+if {$scan_buffers > 0} {
+  legalize
 }
 set channel [open $build/scan_chains.txt w]
 dict for {chain members} $chains {
@@ -679,50 +814,4 @@ foreach name [lsort $removed] {
 }
 append_title $report "nets routed again: [dict size $touched]"
 
-set route_args [list -output_drc $reports/5_2_cone_markers.rpt -verbose 1 -droute_end_iter 64]
-file delete $reports/5_2_cone_markers.rpt
-detailed_route {*}$route_args
-
-# Antennas
-proc remove_filler_cells {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-set rounds 0
-while {[check_antennas -report_file $reports/5_2_cone_antennas.rpt] > 0 && $rounds < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-}
-set antennas [check_antennas -report_file $reports/5_2_cone_antennas.rpt]
-
-filler_placement -prefix FILLER_ $fillers
-global_connect
-check_placement -verbose
-check_supply
-
-# Every signal net with two or more pins must have wires. A net that the incremental global
-# route never saw gets no guide, and the detailed router leaves it out without a marker.
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-append_title $report "signal nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
-
-set markers 0
-if {[file exists $reports/5_2_cone_markers.rpt]} {
-  set channel [open $reports/5_2_cone_markers.rpt]
-  set markers [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-}
-append_title $report "antenna repair rounds: $rounds, router markers: $markers, antenna nets: $antennas"
-write_stage 5_2_drt
-puts [exec cat $report]
-if {$markers > 0 || $antennas > 0 || [llength $unrouted] > 0} {
-  error "the cone copy left $markers router markers, $antennas antenna nets and [llength $unrouted] nets without wires"
-}
+route_and_write

@@ -142,6 +142,12 @@ def evaluate(tree, values):
 SYMMETRIC = re.compile(r"__(and|or|nand|nor|xor|xnor)\d$")
 
 
+def unit_path(name):
+    """Instance path of the unit that a flat cell name lies in, such as g_lane[6].u_lane."""
+    match = re.match(r"(?:[ug]_[\w\[\]]*\.)+", name.lstrip("\\"))
+    return match.group(0) if match else ""
+
+
 def pin_group(base, pin):
     match = re.match(r"^([A-Z])\d$", pin)
     if match:
@@ -653,13 +659,25 @@ def main():
     for candidates in available.values():
         candidates.sort()
 
+    # Units that each routed net reaches
+    # Proofs stop at eight candidates, and a reset or enable has hundreds of buffers. Taken in
+    # name order, the eight of u_ahb.config_copy[11]_reg's reset in the run eco-4 lay 1.1 mm
+    # and more away, while the buffer of its bus's other bits was beside it. So the candidates
+    # that reach a load in the unit of the pin's own cell come first within their rank.
+    reach = {}
+    for name, cell in routed.cells.items():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                for bit in bits:
+                    reach.setdefault(bit, set()).add(unit_path(name))
+
     # Cones of changed and new registers
     patch_cells = {}
     patch_nets = {}
     constants = set()
     reused = {}
 
-    def reference(bit):
+    def reference(bit, consumer):
         """Tcl reference of the net that bit maps to, copying its cone where needed."""
         if bit in ("0", "1", "x", "z"):
             value = "1" if bit == "1" else "0"
@@ -675,6 +693,9 @@ def main():
             return ["tie", value]
         candidates = available.get(signature)
         if candidates is not None and (leaf is not None or informative(signature)):
+            unit = unit_path(consumer)
+            if unit:
+                candidates = sorted(candidates, key=lambda entry: (entry[0], unit not in reach.get(entry[2], ())))
             candidates = proven(bit, candidates)
         if candidates:
             reference = ["pins"]
@@ -729,13 +750,13 @@ def main():
                 if bits[0] in synth.driver:
                     entry["pins"][cell_pin] = ["new", net_name(bits[0])]
             elif direction == "input":
-                entry["pins"][cell_pin] = reference(bits[0])
+                entry["pins"][cell_pin] = reference(bits[0], name)
 
     sys.setrecursionlimit(100000)
     rewires = []
     for name, pin in changed:
         bit = flop_inputs(synth, name)[pin]
-        rewires.append((name, pin, reference(bit)))
+        rewires.append((name, pin, reference(bit, name)))
 
     registers = []
     for name in new_flops:
@@ -757,7 +778,7 @@ def main():
             if direction == "output":
                 pins[cell_pin] = ["new", net_name(bits[0])]
             elif direction == "input":
-                pins[cell_pin] = reference(bits[0])
+                pins[cell_pin] = reference(bits[0], name)
         registers.append((name, master, clock[0], peers, pins))
 
     # Tcl data

@@ -121,13 +121,13 @@ Release 1.0 has nothing pending. Release 1.1 has one pending row, the slew of on
   notes, "Timing models").
 - The block's own wire uses up to 293 of the kit's antenna side-area ratio of 400 on
   `scan_en`, so the chip has little met2 or met3 left before it needs a diode at some pins.
-- Mutant 108 (`u_acs.running` never reset) survives with neither a killing test nor a proof.
-  A `running` left high by a core reset only keeps the ACS, table lookup and lane clocks
-  running until the next start, and each register that these clocks move is written again
-  after the start before its value can reach a decision, so no port shows it. The reset_core
-  run already resets the core in mid-trellis and offers a burst in the first cycle after, and
-  its frame is right with the mutant too. That overwrite rests on argument only: it compares
-  two copies of the unit, which sign-off's own proof does not decide.
+- Mutant 108 (`u_acs.running` never reset) is proved to change no output with shift mode off
+  (`make running-proof`, Yosys PDR on the ACS, tables and lanes with ghost flags on every
+  register that a stale `running` writes; its spoiled variant fails in the proof). The mark
+  rules of the ghost flags are written from the RTL by hand, and the proof holds `scan_en`
+  low. A `scan_en` pulse between a core reset and the next start does make the mutant visible
+  (a scratch simulation of both versions showed `sv_wdata` differ), since the stale unit
+  clock has moved `wanted_entry` into the shift path; that is test use, not a functional case.
 - Mutants 19 (bit 15 of state 6's candidate metric into `best`), 23 and 105 are proved to
   change no output (`make bound-proof`, `make clip-proof`, `make load-proof`), which sign-off
   does not read. A candidate stays below 20,480 from the first candidate of a trellis on, and
@@ -171,7 +171,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | `make eco-bench` | `signoff run --only lock,design,bench,coverage,mutants` of the ECO's configuration (in `make test`) |
 | `make eco-scan-shift`, `make eco-xcheck`, `make eco-block-report`, `make eco-check-views`, `make eco-paths` | the flow's own checks on the ECO's database, and its worst paths through the new logic at each corner |
 | `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
-| `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof`, `make reset-proof` | proofs of the estimator's constant product bits and of four mutants that change no output |
+| `make booth-proof`, `make clip-proof`, `make load-proof`, `make bound-proof`, `make reset-proof`, `make running-proof` | proofs of the estimator's constant product bits and of five mutants that change no output |
 | `make scan-shift`, `make xcheck` | scan shift through every chain and the four-state reset check, in Icarus on the final netlist |
 | `make rc-correlation`, `make check-margins`, `make block-report` | global-route estimate against extraction, stage margins against the final slack, and utilization, insertion delay and skew |
 | `make checks-spoiled`, `make timing-checks-spoiled`, `make check-views-spoiled`, `make integration-trial-spoiled` | each own check run on a bad input, passing only when the check fails |
