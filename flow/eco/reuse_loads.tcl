@@ -41,7 +41,8 @@ foreach candidates [eco_candidates] {
       incr count
     }
     set capacitance [expr {[$net capacitance $scene max] * 1e15}]
-    if {$count < 2 || $capacitance <= 0.0} {
+    # A net to an output port has the driver as its one pin, and the port's load in its capacitance
+    if {$count < 1 || $capacitance <= 0.0} {
       error "no load measured on [get_full_name $net] behind $name/$pin"
     }
     dict set loads $name/$pin [list [format %.4f $slew] [format %.2f $capacitance]]
