@@ -6,18 +6,8 @@
 # every later write. PDR proves from reset, with every input free and shift mode off, that no mark
 # reaches a decision register or the next state of a reset register of the ACS. SPOIL lets best
 # and the rivals keep their marks through the first candidate of a slot, which must fail.
-set handle [open $::env(RTL_DIR)/jdet_acs.sv]
-set source [read $handle]
-close $handle
-
-# Replace exactly one piece of text, and stop when it is not there exactly once
-proc replace_once {text old new} {
-  set first [string first $old $text]
-  if {$first < 0 || [string first $old $text [expr {$first + 1}]] >= 0} {
-    error "expected exactly one '$old' in the ACS"
-  }
-  return [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
-}
+source tests/formal/common.tcl
+set source [read_text $::env(RTL_DIR)/jdet_acs.sv]
 
 set copy [replace_once $source "module jdet_acs (" "module jdet_acs_copy ("]
 set copy [replace_once $copy "      running <= 1'b0;\n      done <= 1'b0;\n" \
@@ -32,9 +22,7 @@ if {[info exists ::env(SPOIL)]} {
 
 set work /tmp/jdet_acs_running_[pid]
 file mkdir $work
-set handle [open $work/jdet_acs_copy.sv w]
-puts -nonewline $handle $copy
-close $handle
+write_text $work/jdet_acs_copy.sv $copy
 
 yosys read_slang --no-implicit-memories -G SPOIL=$spoil tests/formal/acs_running.sv $work/jdet_acs_copy.sv \
   $::env(RTL_DIR)/jdet_tables.sv $::env(RTL_DIR)/jdet_lane.sv --top acs_running_proof
@@ -48,15 +36,7 @@ yosys opt_clean
 yosys clk2fflogic
 yosys setundef -undriven -anyseq
 yosys opt -fast -keepdc
-yosys techmap
-yosys opt -fast -keepdc
-yosys dffunmap
-yosys aigmap
-yosys opt_clean -purge
-yosys write_aiger -zinit -I -B $work/proof.aig
-
-set result [exec yosys-abc -c "read_aiger $work/proof.aig; print_stats; fold; strash; pdr -T 240" 2>@1]
-file delete -force $work
+set result [run_pdr $work 240]
 puts "acs running: [lindex [split [string trim $result] \n] end]"
 if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
   error "acs running: a mark of the stale running reaches an assertion in frame $frame"

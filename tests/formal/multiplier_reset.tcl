@@ -6,18 +6,8 @@
 # design's register beside it as design_sin_bits. PDR proves from reset, with every input free
 # and every other register at any value at power-up, that the two never differ in bit 14 while
 # iterate_on is high. SPOIL also drops the load's setting of the copy's sin_bits, which must fail.
-set handle [open $::env(RTL_DIR)/jdet_tables.sv]
-set source [read $handle]
-close $handle
-
-# Replace exactly one piece of text, and stop when it is not there exactly once
-proc replace_once {text old new} {
-  set first [string first $old $text]
-  if {$first < 0 || [string first $old $text [expr {$first + 1}]] >= 0} {
-    error "expected exactly one '$old' in the tables"
-  }
-  return [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
-}
+source tests/formal/common.tcl
+set source [read_text $::env(RTL_DIR)/jdet_tables.sv]
 
 set copy [replace_once $source "module jdet_tables (" "module jdet_tables_copy ("]
 
@@ -47,9 +37,7 @@ set copy [replace_once $copy "\nendmodule" \
 
 set work /tmp/jdet_multiplier_reset_[pid]
 file mkdir $work
-set handle [open $work/jdet_tables_copy.sv w]
-puts -nonewline $handle $copy
-close $handle
+write_text $work/jdet_tables_copy.sv $copy
 
 yosys read_slang tests/formal/multiplier_reset.sv $work/jdet_tables_copy.sv --top multiplier_reset_proof
 file delete $work/jdet_tables_copy.sv
@@ -63,15 +51,7 @@ yosys opt_clean
 yosys clk2fflogic
 yosys setundef -undriven -anyseq
 yosys opt -fast -keepdc
-yosys techmap
-yosys opt -fast -keepdc
-yosys dffunmap
-yosys aigmap
-yosys opt_clean -purge
-yosys write_aiger -zinit -I -B $work/proof.aig
-
-set result [exec yosys-abc -c "read_aiger $work/proof.aig; print_stats; fold; strash; pdr -T 150" 2>@1]
-file delete -force $work
+set result [run_pdr $work 150]
 puts "multiplier reset: [lindex [split [string trim $result] \n] end]"
 if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
   error "multiplier reset: the copy's sine bits differ from the design's in frame $frame"

@@ -3,18 +3,8 @@
 # which loading ends. A copy of the tables with that change, driven by the sequencer with all
 # other inputs free, must never reach that cycle, so it behaves as the design does. PDR proves
 # it from reset. SPOIL takes the load from a free input instead, which must fail.
-set handle [open $::env(RTL_DIR)/jdet_tables.sv]
-set source [read $handle]
-close $handle
-
-# Replace exactly one piece of text, and stop when it is not there exactly once
-proc replace_once {text old new} {
-  set first [string first $old $text]
-  if {$first < 0 || [string first $old $text [expr {$first + 1}]] >= 0} {
-    error "expected exactly one '$old' in the tables"
-  }
-  return [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
-}
+source tests/formal/common.tcl
+set source [read_text $::env(RTL_DIR)/jdet_tables.sv]
 
 set copy [replace_once $source "module jdet_tables (" "module jdet_tables_copy ("]
 set copy [replace_once $copy "      loading <= 1'b1;\n      loaded <= 1'b0;\n" \
@@ -30,9 +20,7 @@ if {[info exists ::env(SPOIL)]} {
 
 set work /tmp/jdet_table_load_[pid]
 file mkdir $work
-set handle [open $work/jdet_tables_copy.sv w]
-puts -nonewline $handle $copy
-close $handle
+write_text $work/jdet_tables_copy.sv $copy
 
 yosys read_slang -G SPOIL=$spoil tests/formal/table_load.sv $::env(RTL_DIR)/jdet_ctrl.sv \
   $work/jdet_tables_copy.sv --top table_load_proof
@@ -44,15 +32,7 @@ yosys opt_clean
 yosys async2sync
 yosys setundef -undriven -anyseq
 yosys opt -fast -keepdc
-yosys techmap
-yosys opt -fast -keepdc
-yosys dffunmap
-yosys aigmap
-yosys opt_clean -purge
-yosys write_aiger -zinit -I -B $work/proof.aig
-
-set result [exec yosys-abc -c "read_aiger $work/proof.aig; fold; strash; pdr" 2>@1]
-file delete -force $work
+set result [run_pdr $work 0]
 puts "table load: [lindex [split [string trim $result] \n] end]"
 if {![regexp {Property proved} $result]} {
   error "table load: the copy can reach a load at the end of a load"

@@ -1,0 +1,37 @@
+# Steps that the proofs share
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Replace exactly one piece of text, and stop when it is not there exactly once
+proc replace_once {text old new} {
+  set first [string first $old $text]
+  if {$first < 0 || [string first $old $text [expr {$first + 1}]] >= 0} {
+    error "expected exactly one '$old' in the copy"
+  }
+  return [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
+}
+
+# The wrapper's assertions as an AIGER file, and ABC's PDR on it; returns ABC's output
+proc run_pdr {work limit} {
+  yosys techmap
+  yosys opt -fast -keepdc
+  yosys dffunmap
+  yosys aigmap
+  yosys opt_clean -purge
+  yosys write_aiger -zinit -I -B $work/proof.aig
+  set options [expr {$limit > 0 ? "-T $limit" : ""}]
+  set result [exec yosys-abc -c "read_aiger $work/proof.aig; print_stats; fold; strash; pdr $options" 2>@1]
+  file delete -force $work
+  return $result
+}
