@@ -145,7 +145,7 @@ OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof running-
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
-signoff: signoff-layout eco-layout eco-views
+signoff: signoff-layout eco-sources eco-layout eco-views
 	@status=0; \
 	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/jdet.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jdet || status=1; \
