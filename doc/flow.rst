@@ -367,7 +367,9 @@ that the release lacks is new. A changed clock or gate enable, SRAM input or
 output port stops the script, since the method does not handle them. The
 cone of each changed input is copied from the new netlist back to the
 nearest nets whose function a released net already carries, and Yosys
-proves each such net equal before it is reused. Sign-off's equivalence
+proves each such net equal before it is reused. Proofs stop at eight equal
+nets, so the candidates that reach a load in the unit of the pin's own cell
+are tried first. Sign-off's equivalence
 check of the final netlist against the new synthesis has the last word.
 
 flow/eco/cone_copy.tcl applies the patch to the released database. It
@@ -393,11 +395,14 @@ new register takes its clock from the leaf net of the nearest register
 that shares its clock and gate enable in the new netlist. New hclk
 registers join the hclk chain. New clk_core registers join the core chains
 so that those stay within one register of each other, each next to the
-nearest member of a free chain. Cells of the old cones are removed before the incremental global route
+nearest member of a free chain. A scan link into or out of a new register
+that is longer than 100 um gets a buffer beside its driver. Cells of the old cones are removed before the incremental global route
 starts and everything new is made after it, so that the router sees every
 net the patch changes. Every net with a changed pin loses its wires, and
 the incremental global and detailed route then route them with the rest in
 place, followed by up to three antenna rounds. The stage fails on a router
-marker, an antenna net or a signal net left without wires. The release's
+marker, an antenna net or a signal net left without wires. Where the
+detailed router stops on a pin without access (DRT-1231), that cell's nets
+lose their wires and a new session routes them, as in the repair stage. The release's
 repair stage (flow/layout/eco.tcl) then times the result at three corners
 and repairs it to the release's stage margins.

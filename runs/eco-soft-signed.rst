@@ -91,10 +91,10 @@ check alone: three new resets had gone to the nearest reset buffer, a
 ``buf_1`` of the release's tree, whose net then reached 5.8 ns of slew at
 ss (317.6 fF against its 81.5 fF limit). A pin now takes a delay cell or a
 buffer of the smallest drive only when no other released net carries its
-function. ``eco-4`` is the release 1.1 layout.
+function. ``eco-4`` was the first release 1.1 layout.
 
-Result
-------
+Result of eco-4
+---------------
 
 Figures of ``eco-4`` from the flow's own timing with its extraction at
 three corners (6_final.rpt of build/jdet-soft-signed and of build/jdet):
@@ -122,8 +122,8 @@ ff and tt, on new scan paths) and routed 8 nets. The new clk_core registers
 went to core chains 3 to 6 and the hclk ones to chain 7, so the core chains
 hold 1,374 or 1,375 registers.
 
-Sign-off
---------
+Sign-off of eco-4
+-----------------
 
 ``signoff run signoff/jdet-soft-signed.toml --record`` on ``eco-4`` (signoff
 1.6d) passed 30 checks and failed one::
@@ -191,8 +191,168 @@ logic (7_eco_paths.rpt, ns)::
     ff_n40C_1v95   hold   to           0.416  hresetn -> u_ahb.hrdata[1]_reg/RESET_B
     ff_n40C_1v95   hold   from         0.091  u_ctrl.settings[1][11]_reg/Q -> g_lane[6].u_lane.carry_row[25]_reg/SCD
 
-Not run: ``make signoff`` from a clean checkout in one go (the stages and
-checks ran one by one on the release build), ``signoff run --release`` on
-the ECO's configuration (it would fail on the pending miss), and the RC
-correlation and stage margin checks, which judge stages the ECO does not
-run.
+Not run on eco-4: ``make signoff`` from a clean checkout in one go,
+``signoff run --release`` on the ECO's configuration, and the RC correlation
+and stage margin checks on the ECO.
+
+Runs eco-5 and eco-6
+--------------------
+
+Both ran in a build folder that was empty at the start: make rebuilt
+release 1.0 from the committed sources (its final timing and cell count are
+those of the release, and its views equal the committed ones byte for
+byte), and the ECO's stages then ran on it.
+
+``eco-5`` gave the cone copy the load that a reused net already carries.
+A new step, flow/eco/reuse_loads.tcl, reads the worst slew and the
+capacitance at ss of every candidate net from the release's database and
+SPEF, in a session of its own, and the cone copy predicts each candidate's
+slew with the new pins and their wire (see the flow baseline, "Functional
+ECO"). Its report showed at once why eco-4 had failed::
+
+    reuse: u_ahb.config_copy\[11\]_reg/RESET_B on net5628 (1161.2 um),
+      slew at ss 0.441 ns, predicted 1.170 ns, over the budget
+    reuse: u_output.frame_signed_reg/RESET_B on net5626 (1496.4 um),
+      slew at ss 0.535 ns, predicted 1.292 ns, over the budget
+
+The net had room for pins, but not for 1.2 mm of new wire: every candidate
+offered for the reset lay over a millimetre away. cones.py proves
+candidates until eight are equal, and took them in name order, while the
+reset tree has hundreds of buffers. Candidates that reach a load in the
+unit of the pin's own cell are now proved first, and the resets went to
+the buffers of their bus's other bits (1.0, 20.6 and 10.4 um away, predicted
+0.199, 0.184 and 0.573 ns). The detailed route then stopped in its second
+pass with DRT-1231 on ``u_ctrl.frames[6]_reg/RESET_B``, a pin that the
+patch had not touched, as the release's repair stage once did. The cone
+copy now handles it as that stage does: the cell's nets lose their wires
+and a new session routes them.
+
+The routed eco-5 met setup and hold in the flow's own timing, but its final
+report listed one new net over the slew limit, the output of
+``u_intake.in_config[11]_reg``::
+
+    u_estimator.lower_re[8][7]_reg/SCD      1.200    1.205   -0.005 (VIOLATED)
+    u_intake.open_config[11]_reg/D          1.200    1.203   -0.003 (VIOLATED)
+    u_intake.in_config[11]_reg/Q            1.200    1.202   -0.002 (VIOLATED)
+
+The chains stay within one register of each other, so that register joined
+chain 3 361 um from its nearest member, and its drive-2 scan flop drove the
+scan wire, the functional load and 16 antenna diodes. ``eco-6`` gives every
+scan link in or out of a new register that is longer than 100 um a buffer
+beside its driver. A first start of eco-6 measured only the link in, and
+its report showed ``u_ctrl.settings[2][11]_reg`` driving a 193 um link out
+unbuffered; it was stopped and the rule now measures both links.
+
+Result of eco-6
+---------------
+
+Figures from the flow's own timing with its extraction at three corners
+(6_final.rpt of build/jdet-soft-signed and of build/jdet):
+
+===================== =============== =============== ===============
+figure                release 1.0     eco-4           eco-6
+===================== =============== =============== ===============
+setup at ss           +0.783 ns       +0.783 ns       +0.783 ns
+setup at tt           +2.972 ns       +2.972 ns       +2.972 ns
+setup at ff           +3.882 ns       +3.882 ns       +3.882 ns
+hold at ss            +0.199 ns       +0.199 ns       +0.199 ns
+hold at tt            +0.070 ns       +0.102 ns       +0.102 ns
+hold at ff            +0.050 ns       +0.051 ns       +0.051 ns
+cells (no fill)       64,086          64,291          64,295
+utilization           48.1%           48.2%           48.2%
+port register offset  0.288 ns        0.325 ns        0.319 ns
+===================== =============== =============== ===============
+
+The cone copy added 264 cells: 232 of the cones, 9 registers as scan flops,
+16 buffers for reused nets and 7 on scan links, and its final report
+lists no pin over the slew limit. It removed the same 84
+cells as eco-4, kept 6 cells of the old cones for reuse, put 290 pins on
+reused nets and routed 463 nets again, with no router marker and no antenna
+net after one antenna round and the new session after DRT-1231. The
+release's repair stage added 4 cells for hold, which read -0.327 ns at ss
+after the cone copy, and routed 8 nets. The core chains hold 1,374 or 1,375
+registers, and the hclk chain 84.
+
+The slew prediction is pessimistic for lightly loaded nets, because it
+scales the whole released slew with the capacitance. Four nets got a buffer
+for one or two new pins on that account (``u_ahb.write_index[7]``, for
+example, at 0.084 ns released and 0.972 ns predicted), and those buffers
+add their nets to the count of rerouted nets. The abstract LEF of 1.1
+differs from that of 1.0 in the partial metal areas of one pin,
+``haddr[11]``, whose input net the ECO rerouted.
+
+Sign-off of eco-6
+-----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit 7d8179b ran the
+flow's own checks on both databases, all passing, and both sign-off runs
+(82 min). Release 1.0 gave ``SIGNOFF PASS jdet: 30 passed; not applicable:
+frozen, levels, faults, record``. The ECO's run failed on a missing file,
+build/jdet-soft-signed/src/tb/jdet_tb.sv, since ``make signoff`` did not make
+the patched bench (only ``make eco-bench`` did); commit a4cdf87 adds it, and
+``signoff run signoff/jdet-soft-signed.toml -j 8 --record`` then gave::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 84 changes
+        note: clock_tree: frozen.except allows 9 changes
+    OPEN  goals        7 of 8 items passed
+        fail nets_rerouted: 611 (at most 600) [open: ...]
+    SIGNOFF OPEN jdet-soft-signed (not signed off): 30 passed; open: goals;
+    not applicable: levels, faults, record
+
+The goal on rerouted nets was set at 600 from the estimate, before the
+first run, and the buffers that the slew limit needed took the count to
+611. This is the sixth attempt, so the miss stands in signoff/pending and
+eco-6 is the release 1.1 database. Sign-off's figures against release 1.0
+(runs/signoff.csv):
+
+============================ =============== =============== ===============
+figure                       release 1.0     eco-4           eco-6
+============================ =============== =============== ===============
+setup at ss                  +0.783 ns       +0.783 ns       +0.783 ns
+hold at ff                   +0.046 ns       +0.036 ns       +0.036 ns
+hold at tt                   +0.070 ns       +0.102 ns       +0.102 ns
+hold at ss                   +0.199 ns       +0.199 ns       +0.199 ns
+slew over 1.2 ns             0 pins          26 pins         0 pins
+power on test=workload, tt   84.10 mW        84.13 mW        84.13 mW
+IR drop, VDD                 0.35%           0.35%           0.35%
+DRC                          0               0               0
+cells added                  n/a             254 (goal 300)  268 (goal 300)
+cells removed                n/a             84 (goal 110)   84 (goal 110)
+cells moved, resized         n/a             0, 0 (goal 10)  0, 0 (goal 10)
+nets rerouted                n/a             583 (goal 600)  611 (goal 600)
+============================ =============== =============== ===============
+
+Equivalence with the new synthesis, the RTL comparison, the bench of both
+formats, gate simulation, LVS, routing and antennas passed. The flow's own
+checks on the ECO's database passed: scan shift through all eight chains
+(9,705 scan flops, new ones included), the four-state check, the block
+report, and the read-back of its views (largest model difference 0.0051 ns
+at ss). Worst paths through the ECO's logic (7_eco_paths.rpt, ns)::
+
+    ss_100C_1v60   setup  through     10.650  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    ss_100C_1v60   setup  to           7.166  u_reset_sync.stage2_reg/Q -> u_output.res_data[31]_reg/RESET_B
+    ss_100C_1v60   setup  from        11.132  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    ss_100C_1v60   hold   through      0.681  g_lane[6].u_lane.carry_row[23]_reg/Q -> u_ctrl.settings[1][11]_reg/SCD
+    ss_100C_1v60   hold   to           1.107  hresetn -> u_ahb.hrdata[1]_reg/RESET_B
+    ss_100C_1v60   hold   from         0.728  u_ctrl.settings[1][11]_reg/Q -> g_lane[6].u_lane.carry_row[25]_reg/SCD
+    tt_025C_1v80   setup  through     11.575  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    tt_025C_1v80   setup  to           9.489  u_reset_sync.stage2_reg/Q -> u_output.res_data[31]_reg/RESET_B
+    tt_025C_1v80   setup  from        11.836  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    tt_025C_1v80   hold   through      0.326  g_lane[6].u_lane.carry_row[23]_reg/Q -> u_ctrl.settings[1][11]_reg/SCD
+    tt_025C_1v80   hold   to           0.596  hresetn -> u_ahb.ctrl_soft_signed_reg/RESET_B
+    tt_025C_1v80   hold   from         0.330  u_ctrl.settings[1][11]_reg/Q -> g_lane[6].u_lane.carry_row[25]_reg/SCD
+    ff_n40C_1v95   setup  through     11.965  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    ff_n40C_1v95   setup  to          10.403  u_reset_sync.stage2_reg/Q -> u_output.res_data[1]_reg/RESET_B
+    ff_n40C_1v95   setup  from        12.099  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    ff_n40C_1v95   hold   through      0.125  u_ctrl.settings[1][11]_reg/Q -> g_lane[6].u_lane.carry_row[25]_reg/SCD
+    ff_n40C_1v95   hold   to           0.401  hresetn -> u_ahb.ctrl_soft_signed_reg/RESET_B
+    ff_n40C_1v95   hold   from         0.125  u_ctrl.settings[1][11]_reg/Q -> g_lane[6].u_lane.carry_row[25]_reg/SCD
+
+Not run: ``signoff run --release`` on the ECO's configuration (it fails
+while an item is open), one uninterrupted ``make signoff`` from an empty
+build folder (the stages ran in three make invocations while the ECO
+scripts changed, then ``make signoff`` ran the checks and sign-off), and the
+RC correlation and stage margin checks on the ECO, which judge stages it
+does not run.

@@ -31,6 +31,9 @@ eco-1             ECO routed   +0.785   0.000   +0.051   n/a        n/a   76 net
 eco-2             ECO routed   +0.784   0.000   +0.051   n/a        n/a   slew 2.28 ns, hrdata[1]
 eco-3             ECO routed   +0.702   0.000   +0.051   n/a        0     reset slew 5.77 ns
 eco-4             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%, 64,291 cells
+rebuild-1.0       routed       +0.783   0.000   +0.050   0          n/a   48.1%, 64,086 cells
+eco-5             ECO routed   +0.784   0.000   +0.051   n/a        n/a   slew 1.205 ns, scan link
+eco-6             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%, 64,295 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -53,7 +56,9 @@ raises the setup targets to 0.70 ns at global route and 0.66 ns on the
 routed database. Both are recorded in the run record "Sign-off from a clean
 checkout", with the clean run that rebuilt ``full-pass-7``'s design inputs.
 Its row gives sign-off's own figures, where hold at ff reads 4 ps below the
-flow's extraction.
+flow's extraction. ``rebuild-1.0`` is release 1.0 made again from an empty
+build folder before ``eco-5``; its final timing and cell count are those of
+the release, and its views equal the committed ones byte for byte.
 
 The ``eco`` rows are the release 1.1 functional ECO on the release database
 (build/jdet-soft-signed), with the flow's own timing after the repair stage
