@@ -172,7 +172,7 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, run by CI: model self-test, the proofs, `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 and of the ECO (`make eco-bench`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies; CI runs it as `make -j3 test THREADS=4` (24 min on a loaded machine of this kind) |
+| `make test` | the landing checks, run by CI: model self-test, the proofs, `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 and of the ECO (`make eco-bench`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies; CI runs it as `make -j3 test THREADS=4` (19 min 42 s in a fresh clone with an empty HOME, rc 0, on commit 6314525) |
 | `make signoff` | the whole block from a clean checkout to GDS and views, the release 1.1 ECO and its views, the flow's own checks on both databases and both sign-off runs (`jdet` and `jdet-soft-signed`); `SIGNOFF_FLAGS=--record` or `--release` pass on. From an empty build folder at eight threads it took 5,254 s in `signoff-clean`; it varies with the machine, and a rerun on another machine of the same kind took 2 h 44 min |
 | `make synth`, `make place`, `make cts`, `make grt`, `make drt` | synthesis and the layout stages, each restarting from the stage whose inputs changed |
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
