@@ -340,7 +340,8 @@ patched sources   ``make eco-sources``      src/rtl and src/tb, the release's
 synthesis         flow/synth/synth.tcl      1_synth.v, with the release's
                                             settings
 cones             flow/eco/cones.py         eco_patch.tcl, 5_1_cones.rpt
-released loads    flow/eco/reuse_loads.tcl  reuse_loads.tcl
+released loads    flow/eco/reuse_loads.tcl  reuse_loads.txt, reuse_loads.tcl
+                  flow/eco/reuse_slews.py
 cone copy         flow/eco/cone_copy.tcl    5_2_drt.odb, scan_chains.txt,
                                             5_2_cone_copy.rpt
 extraction,       the release's stage       5_2_drt and 6_final SPEF,
@@ -382,27 +383,34 @@ that reuses a released net takes the nearest of the nets with that function
 whose load allows it, and an SRAM output only when no other is left, since
 its pins allow little load. The load comes from flow/eco/reuse_loads.tcl,
 which reads each candidate net's worst slew and capacitance at ss from the
-release's database and SPEF in a session of its own (reuse_loads.tcl in the
-ECO's folder). The slew that a net will have is predicted by scaling its
-released slew with its capacitance plus 5 fF a new pin and 0.2 fF a micron
-of new wire, and a candidate is taken only under 0.8 ns, two thirds of the
-1.2 ns limit, because the scaling leaves out the new wire's resistance.
-Where none stays under it, the lowest prediction is taken and the new pins
-get a buffer. A reused net that gains four or more pins, or any pin behind
-an SRAM output, gets a buffer for them as well. ``detailed_placement`` then legalizes the new
+release's database and SPEF in a session of its own, with the driver's cell
+and the slews at its inputs (reuse_loads.txt in the ECO's folder).
+flow/eco/reuse_slews.py looks up the driver's output transition tables in
+the ss Liberty at those input slews, and tabulates how much the output slew
+rises with added load (reuse_loads.tcl). The cone copy predicts a net's slew
+as its released slew plus that rise for 5 fF a new pin and 0.2 fF a micron
+of new wire, and takes a candidate only under 0.8 ns, two thirds of the
+1.2 ns limit, and under its driver's capacitance limit. The prediction
+leaves out the new wire's resistance, which on 200 um of met2 adds about
+20 ps. Where no candidate fits, the lowest prediction is taken and the
+net's new pins get a buffer, and so does any pin behind an SRAM output.
+``detailed_placement`` then legalizes the new
 cells with every released cell locked. A
 new register takes its clock from the leaf net of the nearest register
 that shares its clock and gate enable in the new netlist. New hclk
 registers join the hclk chain. New clk_core registers join the core chains
-so that those stay within one register of each other, each next to the
-nearest member of a free chain. A scan link into or out of a new register
-that is longer than 100 um gets a buffer beside its driver. Cells of the old cones are removed before the incremental global route
+so that those stay within one register of each other. Every assignment
+that allows is costed, and the one with the fewest scan links over 100 um,
+then the least new scan wire, is taken. A chain's new registers go in as
+one run at its cheapest link, or each at its own, whichever costs less.
+Once every register is in, a link into or out of a new register that is
+longer than 100 um gets a buffer beside its driver. Cells of the old cones are removed before the incremental global route
 starts and everything new is made after it, so that the router sees every
 net the patch changes. Every net with a changed pin loses its wires, and
 the incremental global and detailed route then route them with the rest in
 place, followed by up to three antenna rounds. The stage fails on a router
 marker, an antenna net or a signal net left without wires. Where the
-detailed router stops on a pin without access (DRT-1231), that cell's nets
-lose their wires and a new session routes them, as in the repair stage. The release's
+detailed router stops on a pin without access (DRT-1231), that pin's net
+loses its wires and a new session finds the access again and routes it. The release's
 repair stage (flow/layout/eco.tcl) then times the result at three corners
 and repairs it to the release's stage margins.

@@ -378,9 +378,8 @@ eco-layout eco-views`` writes its database, GDS, netlists, SPEF and views
 into build/jdet-soft-signed, and its abstract LEF and Liberty models are
 committed in views/jdet-soft-signed/ under the same file and cell names.
 A chip that takes release 1.1 loads those in place of the ones above, in
-the same way. Its abstract differs from that of 1.0 only in the partial
-metal and side areas of ``haddr[11]``, whose input net the ECO routed
-again. Its timing figures are in the run record "Signed soft output as a
+the same way. Its abstract LEF is the same as that of 1.0, byte for
+byte. Its timing figures are in the run record "Signed soft output as a
 functional ECO" in runs/.
 
 The abstract LEF gives the outline, every signal pin on its edge and

@@ -90,14 +90,21 @@ $(ECO_DIR)/1_synth_named.v: $(ECO_HASH)/synth_named.sha256
 	  { tail -n 20 $(ECO_LOG)/1_synth_named.log; exit 1; }
 	@mv $@.new $@
 
-# Slew and capacitance at ss of the released nets that the cone copy may reuse
-$(ECO_HASH)/reuse_loads.sha256: flow/eco/reuse_loads.tcl flow/eco/patch.tcl flow/layout/tree.tcl $(LAYOUT_COMMON) \
-    $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max.spef $(ECO_DIR)/eco_patch.tcl FORCE
+# Slew and capacitance at ss of the released nets that the cone copy may reuse, and the rise of
+# each driver's slew with added load from its Liberty tables
+$(ECO_HASH)/reuse_loads.sha256: flow/eco/reuse_loads.tcl flow/eco/reuse_slews.py flow/eco/patch.tcl flow/layout/tree.tcl \
+    $(LAYOUT_COMMON) $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final_max.spef $(ECO_DIR)/eco_patch.tcl $(SLOW_LIB) \
+    $(TECH_DIR)/$(SRAM)_TT_1p8V_25C.lib FORCE
 	$(call hash_inputs)
 
 $(ECO_DIR)/reuse_loads.tcl: $(ECO_HASH)/reuse_loads.sha256
 	$(call run_eco,flow/eco/reuse_loads.tcl,5_2_reuse_loads,ECO_START=$(RESULTS_DIR))
 	@grep -h "^reused net candidates" $(ECO_LOG)/5_2_reuse_loads.log
+	@python3 flow/eco/reuse_slews.py --liberty $(SLOW_LIB) --liberty $(TECH_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	  --loads $(ECO_DIR)/reuse_loads.txt --out $@.new > $(ECO_LOG)/5_2_reuse_slews.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOG)/5_2_reuse_slews.log; exit 1; }
+	@cat $(ECO_LOG)/5_2_reuse_slews.log
+	@mv $@.new $@
 
 # Cone copy, placement of the new cells, scan, clock and incremental route
 # The result takes the name of the detailed route, which the release's repair stage reads.

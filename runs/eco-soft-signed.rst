@@ -356,3 +356,34 @@ build folder (the stages ran in three make invocations while the ECO
 scripts changed, then ``make signoff`` ran the checks and sign-off), and the
 RC correlation and stage margin checks on the ECO, which judge stages it
 does not run.
+
+Run eco-7
+---------
+
+eco-6 missed the goal on rerouted nets by 11. Sign-off's count of 611 is
+the 268 nets that the ECO made, the 84 that went with the removed cells,
+and 263 released nets whose wires changed, of which 62 kept their pins.
+Three causes in the cone copy were found in its report and in the frozen
+check's two DEF files, and ``eco-7`` removes each of them:
+
+- Slew prediction. Scaling the released slew with the capacitance made a
+  lightly loaded net look weak: ``u_ahb.write_index[7]``, at 0.084 ns and
+  a few femtofarads, was predicted at 0.972 ns for one new pin. The rise
+  now comes from the driver's own ss Liberty table at its input slews
+  (flow/eco/reuse_slews.py). That table gives 7 to 16 ps a femtofarad for
+  the usual drivers. With the load modelled, the rule that gave every net
+  with four or more new pins a buffer is dropped. eco-6 had 16 reuse
+  buffers, of which 10 served four to eight pins or sat on a light net.
+- Scan assignment. Each register went to its nearest free chain in turn,
+  and one buffer was left driving a 17 um link once a second register went
+  in behind it. Costing every assignment that keeps the chains within one,
+  on eco-6's places, gives 4 links over 100 um in place of 7.
+- DRT-1231. The new session after the router's stop rerouted all six nets
+  of ``u_ctrl.frames[6]_reg``. Three of them (its Q, SCD and clock leaf)
+  changed only for that reason. Only the failing pin's net loses its wires
+  now.
+
+Estimate before the run: 3 scan buffers and up to 10 reuse buffers fewer,
+so 10 to 16 nets and cells fewer than eco-6, about 3 more if DRT-1231
+comes again, and a reused net's slew up to the 0.8 ns budget where a
+buffer used to sit.

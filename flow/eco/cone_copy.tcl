@@ -17,8 +17,9 @@ proc remove_filler_cells {} {
 
 # Detailed route, antennas, filler and the stage database
 # The router's first pass can stop on a pin that the patch did not touch (DRT-1231), as it did
-# on u_ctrl.frames[6]_reg/RESET_B in the run eco-5. As in the release's repair stage, the
-# wires of that cell's nets are removed, the database is written, and a new session routes it.
+# on u_ctrl.frames[6]_reg/RESET_B in the run eco-5. The wires of that pin's net are removed,
+# the database is written, and a new session finds the pin's access again and routes the net.
+# Up to the run eco-6 every net of the cell lost its wires, as in the release's repair stage.
 proc route_and_write {} {
   global build reports report fillers
   set block [ord::get_db_block]
@@ -44,13 +45,15 @@ proc route_and_write {} {
     if {$inst eq "NULL"} {
       error "the router found no access to $pin, and there is no cell $name"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set iterm [$inst findITerm [string range $pin [string last / $pin]+1 end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the router found no access to $pin, which has no net"
     }
-    append_title $report "router found no access to $pin, its nets are routed again in a new session"
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    append_title $report "router found no access to $pin, its net [$net getName] is routed again in a new session"
     write_db $build/5_2_cone_route.odb
     set ::env(ECO_ROUTE_ROUND) $round
     exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco/cone_copy.tcl >@ stdout 2>@ stderr
@@ -467,17 +470,26 @@ foreach inst $added {
 # The load that a pin adds counts as well. In the run eco-4 the new resets went to the nearest
 # strong buffer of the reset tree, place5628 (buf_6), whose net already drove 15 pins, and its
 # slew at ss rose to 1.367 ns against the 1.2 ns limit. A candidate's slew is now predicted from
-# its released slew and capacitance at ss, scaled by the capacitance that the new pins add:
+# its released slew at ss plus the rise that its driver's Liberty table gives for the added load:
 # 5 fF a pin and 0.2 fF a micron of wire from the net's nearest pin. The nearest candidate that
-# stays under 0.8 ns is taken. The scaling leaves out the new wire's resistance, hence a third of
-# the limit in hand. Where no candidate stays under it, the lowest prediction is taken and the
-# net's new pins get a buffer of their own.
+# stays under 0.8 ns and under its driver's capacitance limit is taken. The prediction leaves out
+# the new wire's resistance, hence a third of the limit in hand. Where no candidate stays under
+# it, the lowest prediction is taken and the net's new pins get a buffer of their own.
 set slew_budget 0.8
 set pin_load 5.0
 set wire_load 0.2
 set added_load [dict create]
 set overloaded [dict create]
 set new_loads [dict create]
+
+proc added_slew {rises load} {
+  lassign $rises loads slews
+  for {set index 1} {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {incr index} {}
+  set low [lindex $loads $index-1]
+  set high [lindex $loads $index]
+  set fraction [expr {($load - $low) / double($high - $low)}]
+  return [expr {[lindex $slews $index-1] + $fraction * ([lindex $slews $index] - [lindex $slews $index-1])}]
+}
 
 proc nearest_pin {net x y} {
   set nearest ""
@@ -523,14 +535,14 @@ foreach item $deferred {
     if {![dict exists $eco_reuse_loads $name/$pin]} {
       error "no released load for the candidate $name/$pin"
     }
-    lassign [dict get $eco_reuse_loads $name/$pin] slew capacitance
+    lassign [dict get $eco_reuse_loads $name/$pin] slew capacitance limit loads rises
     set net [[$driver findITerm $pin] getNet]
     set distance [nearest_pin $net $x $y]
     set load [expr {[dict exists $added_load [$net getName]] ? [dict get $added_load [$net getName]] : 0.0}]
     set load [expr {$load + $pin_load + $wire_load * [dbu $distance]}]
-    set predicted [expr {$slew * ($capacitance + $load) / $capacitance}]
+    set predicted [expr {$slew + [added_slew [list $loads $rises] $load]}]
     set option [list $distance $name $pin $net $load $slew $predicted]
-    if {$predicted <= $slew_budget && ($best eq "" || $distance < [lindex $best 0])} {
+    if {$predicted <= $slew_budget && $capacitance + $load <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
       set best $option
     }
     if {$lightest eq "" || $predicted < [lindex $lightest 6]} {
@@ -556,9 +568,9 @@ append_title $report "pins on reused nets: [llength $deferred]"
 
 # Buffers for the new loads
 # A reused net can take many new pins: in the run eco-2 one decode of the release fed 46 new
-# cells and reached 2.3 ns of slew at ss. A net that gains four or more pins, a net over the
-# slew budget, or any pin behind an SRAM output, gets a buffer of its own for them, placed at
-# their mean.
+# cells and reached 2.3 ns of slew at ss. A net over the slew budget, or any pin behind an SRAM
+# output, gets a buffer of its own for them, placed at their mean. Up to the run eco-6 every net
+# that gained four or more pins got one too, while the slew was scaled with the capacitance.
 set buffers 0
 dict for {name iterms} $new_loads {
   set net [$block findNet $name]
@@ -568,7 +580,7 @@ dict for {name iterms} $new_loads {
       set driver [$iterm getInst]
     }
   }
-  if {[llength $iterms] < 4 && ![[$driver getMaster] isBlock] && ![dict exists $overloaded $name]} {
+  if {![[$driver getMaster] isBlock] && ![dict exists $overloaded $name]} {
     continue
   }
   set xs {}
@@ -637,10 +649,15 @@ foreach register $registers {
 }
 
 # Scan chains
-# The release's chain list gives each chain's order. New hclk registers join the hclk chain.
-# New clk_core registers are spread so that the core chains stay within one register of each
-# other, and within that each goes to the nearest free chain, taken shortest distance first. A
-# register joins its chain after the nearest member that is not the chain's last.
+# The release's chain list gives each chain's order. New hclk registers join the hclk chain, and
+# new clk_core registers are spread so that the core chains stay within one register of each
+# other. Of the assignments that allow, the one with the fewest scan links over 100 um, then the
+# least new scan wire, is taken. A chain's new registers go in as one run at the link where
+# they cost least, or each at its own best link, whichever is cheaper.
+#
+# Up to the run eco-6 each register went to its nearest free chain in turn. That put
+# u_intake.in_config[11]_reg 361 um from its chain and gave eco-6 seven scan buffers, one of
+# them left driving a 17 um link after a second register went in behind it.
 set chains [dict create]
 set channel [open $start/scan_chains.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -649,87 +666,252 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 set hclk_chain 7
 
-proc nearest_member {members x y} {
+set member_places [dict create]
+dict for {chain members} $chains {
+  set places {}
+  foreach member $members {
+    lappend places [center [find_inst $member]]
+  }
+  dict set member_places $chain $places
+}
+
+# Long scan links
+# In the run eco-5 u_intake.in_config[11]_reg went 361 um from its chain, and its Q net, with
+# the long scan wire and 16 antenna diodes, reached 1.205 ns of slew at ss on a drive-2 scan
+# flop. A link in or out of a new register that is longer than 100 um gets a buffer beside its
+# driver, once every register is in.
+set scan_reach 100.0
+set long_link_cost 1e9
+
+proc link_cost {from to} {
+  global scan_reach long_link_cost
+  set length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+  return [expr {$length + ([dbu $length] > $scan_reach ? $long_link_cost : 0)}]
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [list $item {*}$rest]
+    }
+  }
+  return $result
+}
+
+# Cheapest link of a chain for a run of new registers, in that order: {cost index}
+proc run_cost {chain run} {
+  global member_places register_places
+  set places [dict get $member_places $chain]
+  set inner 0.0
+  for {set index 0} {$index < [llength $run] - 1} {incr index} {
+    set inner [expr {$inner + [link_cost [dict get $register_places [lindex $run $index]] \
+      [dict get $register_places [lindex $run $index+1]]]}]
+  }
+  set first [dict get $register_places [lindex $run 0]]
+  set last [dict get $register_places [lindex $run end]]
   set best ""
-  for {set index 0} {$index < [llength $members] - 1} {incr index} {
-    lassign [center [find_inst [lindex $members $index]]] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $index]
+  for {set index 0} {$index < [llength $places] - 1} {incr index} {
+    set cost [expr {$inner + [link_cost [lindex $places $index] $first] + [link_cost $last [lindex $places $index+1]]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $index]
     }
   }
   return $best
 }
 
-set core_registers {}
-set total 0
+# Cheapest plan for a set of new registers in one chain: {cost {{index run} ...}}
+set set_costs [dict create]
+proc set_cost {chain names} {
+  global set_costs
+  set key [list $chain {*}$names]
+  if {[dict exists $set_costs $key]} {
+    return [dict get $set_costs $key]
+  }
+  set best ""
+  if {[llength $names] <= 3} {
+    set orders [permutations $names]
+  } else {
+    set orders [list $names]
+  }
+  foreach order $orders {
+    lassign [run_cost $chain $order] cost index
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost [list [list $index $order]]]
+    }
+  }
+  if {[llength $names] > 1} {
+    set total 0.0
+    set plan {}
+    set indices {}
+    foreach name $names {
+      lassign [run_cost $chain [list $name]] cost index
+      set total [expr {$total + $cost}]
+      lappend plan [list $index [list $name]]
+      lappend indices $index
+    }
+    if {[llength [lsort -unique $indices]] == [llength $indices] && $total < [lindex $best 0]} {
+      set best [list $total $plan]
+    }
+  }
+  dict set set_costs $key $best
+  return $best
+}
+
+set register_places [dict create]
+set core_names {}
+set hclk_names {}
+foreach register $registers {
+  lassign $register inst clock
+  dict set register_places [$inst getName] [center $inst]
+  if {$clock eq "hclk"} {
+    lappend hclk_names [$inst getName]
+  } else {
+    lappend core_names [$inst getName]
+  }
+}
+set core_names [lsort $core_names]
+
 set core_chains {}
+set total [llength $core_names]
 dict for {chain members} $chains {
   if {$chain != $hclk_chain} {
     lappend core_chains $chain
     incr total [llength $members]
   }
 }
-set assignment [dict create]
-set options {}
-foreach register $registers {
-  lassign $register inst clock
-  if {$clock eq "hclk"} {
-    dict set assignment [$inst getName] $hclk_chain
-    continue
-  }
-  lappend core_registers $inst
-  lassign [center $inst] x y
-  foreach chain $core_chains {
-    lappend options [list [lindex [nearest_member [dict get $chains $chain] $x $y] 0] [$inst getName] $chain]
-  }
-}
-incr total [llength $core_registers]
 set low [expr {$total / [llength $core_chains]}]
 set high [expr {$low + ($total % [llength $core_chains] > 0 ? 1 : 0)}]
-set room [dict create]
-set need 0
-foreach chain $core_chains {
-  set length [llength [dict get $chains $chain]]
-  if {$length > $high} {
-    error "chain $chain has $length registers, above the $high that the new registers allow"
-  }
-  dict set room $chain [expr {$high - $length}]
-  incr need [expr {max(0, $low - $length)}]
-}
 set longer [expr {$total - $low * [llength $core_chains]}]
-foreach option [lsort -real -index 0 $options] {
-  lassign $option distance name chain
-  if {[dict exists $assignment $name] || [dict get $room $chain] == 0} {
-    continue
+foreach chain $core_chains {
+  if {[llength [dict get $chains $chain]] > $high} {
+    error "chain $chain has [llength [dict get $chains $chain]] registers, above the $high that the new registers allow"
   }
-  set length [expr {[llength [dict get $chains $chain]] + [dict size [dict filter $assignment value $chain]]}]
-  set pending [expr {[llength $core_registers] - [dict size [dict filter $assignment value {[0-6]}]]}]
-  set short [expr {$length < $low ? 1 : 0}]
-  if {$pending - 1 < $need - $short} {
-    continue
-  }
-  if {$length + 1 == $high && $high > $low} {
-    if {$longer == 0} {
-      continue
-    }
-    incr longer -1
-  }
-  dict set assignment $name $chain
-  dict incr room $chain -1
-  incr need -$short
 }
 
-# Long scan links
-# Chains stay within one register of each other, so a new register can land far from its
-# chain's nearest member. In the run eco-5 u_intake.in_config[11]_reg went 361 um from its
-# chain, and its Q net, with the long scan wire and 16 antenna diodes, reached 1.205 ns of
-# slew at ss on a drive-2 scan flop. A link in or out of a new register that is longer than
-# 100 um gets a buffer beside its driver.
-set scan_reach 100.0
+# Every allowed assignment of the core registers, in a fixed order
+proc assign {position counts picks} {
+  global core_names core_chains chains low high longer best_assignment
+  if {$position == [llength $core_names]} {
+    set at_high 0
+    foreach chain $core_chains {
+      set length [expr {[llength [dict get $chains $chain]] + [dict get $counts $chain]}]
+      if {$length < $low} {
+        return
+      }
+      if {$length == $high && $high > $low} {
+        incr at_high
+      }
+    }
+    if {$high > $low && $at_high != $longer} {
+      return
+    }
+    set cost 0.0
+    foreach chain $core_chains {
+      set names {}
+      foreach name $core_names pick $picks {
+        if {$pick == $chain} {
+          lappend names $name
+        }
+      }
+      if {[llength $names] > 0} {
+        set cost [expr {$cost + [lindex [set_cost $chain $names] 0]}]
+      }
+    }
+    if {$best_assignment eq "" || $cost < [lindex $best_assignment 0]} {
+      set best_assignment [list $cost $picks]
+    }
+    return
+  }
+  set short 0
+  foreach chain $core_chains {
+    set short [expr {$short + max(0, $low - [llength [dict get $chains $chain]] - [dict get $counts $chain])}]
+  }
+  if {$short > [llength $core_names] - $position} {
+    return
+  }
+  foreach chain $core_chains {
+    if {[llength [dict get $chains $chain]] + [dict get $counts $chain] < $high} {
+      dict incr counts $chain
+      assign [expr {$position + 1}] $counts [list {*}$picks $chain]
+      dict incr counts $chain -1
+    }
+  }
+}
+set best_assignment ""
+set counts [dict create]
+foreach chain $core_chains {
+  dict set counts $chain 0
+}
+assign 0 $counts {}
+if {$best_assignment eq ""} {
+  error "no assignment of [llength $core_names] registers keeps the chains within one of each other"
+}
+
+set plans [dict create]
+foreach chain $core_chains {
+  set names {}
+  foreach name $core_names pick [lindex $best_assignment 1] {
+    if {$pick == $chain} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] > 0} {
+    dict set plans $chain [lindex [set_cost $chain $names] 1]
+  }
+}
+if {[llength $hclk_names] > 0} {
+  dict set plans $hclk_chain [lindex [set_cost $hclk_chain [lsort $hclk_names]] 1]
+}
+
+# Runs into their chains, the last link first so that the indices hold
+set links {}
+dict for {chain plan} $plans {
+  set members [dict get $chains $chain]
+  foreach step [lsort -integer -decreasing -index 0 $plan] {
+    lassign $step index run
+    set before [find_inst [lindex $members $index]]
+    set after [find_inst [lindex $members $index+1]]
+    set scan_enable [[$before findITerm SCE] getNet]
+    set driver $before
+    set driver_net [[$after findITerm SCD] getNet]
+    [$after findITerm SCD] disconnect
+    touch $driver_net
+    touch $scan_enable
+    foreach name $run {
+      set inst [find_inst $name]
+      [$inst findITerm SCD] connect $driver_net
+      [$inst findITerm SCE] connect $scan_enable
+      lappend links [list $driver [$inst findITerm SCD]]
+      set driver $inst
+      set driver_net [[$inst findITerm Q] getNet]
+      touch $driver_net
+    }
+    [$after findITerm SCD] connect $driver_net
+    lappend links [list $driver [$after findITerm SCD]]
+    set members [linsert $members $index+1 {*}$run]
+    append_title $report [format "scan: %s in chain %d after %s" [join $run ", "] $chain [$before getName]]
+  }
+  dict set chains $chain $members
+}
+
 set scan_buffers 0
-proc scan_buffer {iterm driver} {
-  global block prefix added scan_buffers report
+set long_links 0
+set scan_wire 0
+foreach link $links {
+  lassign $link driver iterm
+  lassign [center $driver] x y
+  lassign [center [$iterm getInst]] px py
+  set length [dbu [expr {abs($px - $x) + abs($py - $y)}]]
+  set scan_wire [expr {$scan_wire + $length}]
+  append_title $report [format "scan link %s to %s: %.1f um" [$driver getName] [[$iterm getInst] getName] $length]
+  if {$length <= $scan_reach} {
+    continue
+  }
+  incr long_links
   set net [$iterm getNet]
   incr scan_buffers
   set buffer [odb::dbInst_create $block [find_master sky130_fd_sc_hd__buf_4] ${prefix}_scan_buffer_$scan_buffers]
@@ -738,7 +920,6 @@ proc scan_buffer {iterm driver} {
   [$buffer findITerm X] connect $output
   $iterm disconnect
   $iterm connect $output
-  lassign [center $driver] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend added $buffer
@@ -746,38 +927,8 @@ proc scan_buffer {iterm driver} {
   touch $output
   append_title $report "scan buffer ${prefix}_scan_buffer_$scan_buffers beside [$driver getName] for [[$iterm getInst] getName]"
 }
-
-foreach register [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-  set inst [lindex $register 0]
-  if {![dict exists $assignment [$inst getName]]} {
-    error "no scan chain for [$inst getName]"
-  }
-  set chain [dict get $assignment [$inst getName]]
-  lassign [center $inst] x y
-  set members [dict get $chains $chain]
-  lassign [nearest_member $members $x $y] distance index
-  set before [find_inst [lindex $members $index]]
-  set after [find_inst [lindex $members $index+1]]
-  set scan_in [[$after findITerm SCD] getNet]
-  set output [[$inst findITerm Q] getNet]
-  [$after findITerm SCD] disconnect
-  [$after findITerm SCD] connect $output
-  [$inst findITerm SCD] connect $scan_in
-  [$inst findITerm SCE] connect [[$before findITerm SCE] getNet]
-  touch $scan_in
-  touch $output
-  touch [[$before findITerm SCE] getNet]
-  dict set chains $chain [linsert $members $index+1 [$inst getName]]
-  append_title $report [format "scan: %s in chain %d after %s (%.1f um)" [$inst getName] $chain \
-    [lindex $members $index] [dbu $distance]]
-  if {[dbu $distance] > $scan_reach} {
-    scan_buffer [$inst findITerm SCD] $before
-  }
-  lassign [center $after] px py
-  if {[dbu [expr {abs($px - $x) + abs($py - $y)}]] > $scan_reach} {
-    scan_buffer [$after findITerm SCD] $inst
-  }
-}
+append_title $report [format "scan links: %d, %d over %.0f um, %.1f um in all" [llength $links] $long_links \
+  $scan_reach $scan_wire]
 if {$scan_buffers > 0} {
   legalize
 }

@@ -26,6 +26,9 @@ proc driver_pin {name pin} {
   error "no pin $pin on $name"
 }
 
+# Driver slews
+# The output slew's rise with load comes from the driver's Liberty tables (flow/eco/reuse_slews.py),
+# looked up at the slews that the driver's inputs see.
 set loads [dict create]
 foreach candidates [eco_candidates] {
   foreach candidate $candidates {
@@ -33,7 +36,8 @@ foreach candidates [eco_candidates] {
     if {[dict exists $loads $name/$pin]} {
       continue
     }
-    set net [get_nets -of_objects [driver_pin $name $pin]]
+    set driver [driver_pin $name $pin]
+    set net [get_nets -of_objects $driver]
     set slew 0.0
     set count 0
     foreach load [get_pins -of_objects $net] {
@@ -45,17 +49,22 @@ foreach candidates [eco_candidates] {
     if {$count < 1 || $capacitance <= 0.0} {
       error "no load measured on [get_full_name $net] behind $name/$pin"
     }
-    dict set loads $name/$pin [list [format %.4f $slew] [format %.2f $capacitance]]
+    set cell [get_cells -of_objects $driver]
+    set inputs {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      lappend inputs [get_property $input lib_pin_name]:[format %.4f [get_property $input slew_max]]
+    }
+    dict set loads $name/$pin [list [format %.4f $slew] [format %.2f $capacitance] \
+      [get_property $cell ref_name] [get_property $driver lib_pin_name] [join $inputs ,]]
   }
 }
 
-set channel [open $build/reuse_loads.tcl.part w]
-puts $channel "# Written by flow/eco/reuse_loads.tcl: driver pin, worst slew (ns) and net capacitance (fF) at ss"
-puts $channel "set eco_reuse_loads \[dict create\]"
+set channel [open $build/reuse_loads.txt.part w]
+puts $channel "# Written by flow/eco/reuse_loads.tcl: driver pin, worst slew (ns) and net capacitance (fF) at ss, driver cell and pin, input slews (ns)"
 dict for {pin load} $loads {
-  puts $channel [list dict set eco_reuse_loads $pin $load]
+  puts $channel [join [list $pin {*}$load] "\t"]
 }
 close $channel
-file rename -force $build/reuse_loads.tcl.part $build/reuse_loads.tcl
+file rename -force $build/reuse_loads.txt.part $build/reuse_loads.txt
 puts "reused net candidates measured: [dict size $loads]"
 puts "stage reuse_loads took [expr {[clock seconds] - $start_time}] s"
