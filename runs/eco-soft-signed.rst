@@ -387,3 +387,98 @@ Estimate before the run: 3 scan buffers and up to 10 reuse buffers fewer,
 so 10 to 16 nets and cells fewer than eco-6, about 3 more if DRT-1231
 comes again, and a reused net's slew up to the 0.8 ns budget where a
 buffer used to sit.
+
+Result of eco-7
+---------------
+
+The cone copy put the same 290 pins on reused nets with 10 buffers in place
+of 16 (4 of them on a net over the budget, for one to five pins), and the
+scan assignment gave 4 scan buffers in place of 7. The router did not stop
+on DRT-1231 this time. The release's repair stage added 3 hold buffers,
+where hold after the cone copy read -0.301 ns at ss. Flow figures
+(6_final.rpt of build/jdet-soft-signed):
+
+===================== =============== =============== ===============
+figure                release 1.0     eco-6           eco-7
+===================== =============== =============== ===============
+setup at ss           +0.783 ns       +0.783 ns       +0.784 ns
+hold at ss            +0.199 ns       +0.199 ns       +0.199 ns
+hold at tt            +0.070 ns       +0.102 ns       +0.074 ns
+hold at ff            +0.050 ns       +0.051 ns       +0.051 ns
+cells (no fill)       64,086          64,295          64,292
+port register offset  0.288 ns        0.319 ns        0.322 ns
+===================== =============== =============== ===============
+
+The new registers now sit in runs where they cost least: both new hclk
+registers and ``u_ctrl.settings[0][11]``/``[1][11]`` go in pairs, and
+``u_intake.in_config[11]_reg`` moved from chain 3, 361 um away, to chain 5,
+43 um away. Chain 3 has no member within 100 um of any new register, so its
+two long links stay. The core chains hold 1,374 or 1,375 registers and the
+hclk chain 84. Paths through the ECO's logic (7_eco_paths.rpt, ns)::
+
+    ss_100C_1v60   setup  through     10.651  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    ss_100C_1v60   setup  to           7.190  u_reset_sync.stage2_reg/Q -> u_output.res_data[31]_reg/RESET_B
+    ss_100C_1v60   setup  from        11.120  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    ss_100C_1v60   hold   through      0.949  res_ready -> u_output.res_data[25]_reg/D
+    ss_100C_1v60   hold   to           1.109  hresetn -> u_ahb.hrdata[1]_reg/RESET_B
+    ss_100C_1v60   hold   from         0.626  u_ctrl.settings[2][11]_reg/Q -> u_intake.open_config[11]_reg/SCD
+    tt_025C_1v80   setup  through     11.575  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    tt_025C_1v80   setup  to           9.497  u_reset_sync.stage2_reg/Q -> u_output.res_data[31]_reg/RESET_B
+    tt_025C_1v80   setup  from        11.830  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    tt_025C_1v80   hold   through      0.335  res_ready -> u_output.res_data[25]_reg/D
+    tt_025C_1v80   hold   to           0.593  hresetn -> u_ahb.ctrl_soft_signed_reg/RESET_B
+    tt_025C_1v80   hold   from         0.325  u_ctrl.settings[2][11]_reg/Q -> u_intake.open_config[11]_reg/SCD
+    ff_n40C_1v95   setup  through     11.965  u_ahb.status_hold[1]_reg/Q -> u_ahb.hrdata[1]_reg/D
+    ff_n40C_1v95   setup  to          10.409  u_reset_sync.stage2_reg/Q -> u_output.res_data[7]_reg/RESET_B
+    ff_n40C_1v95   setup  from        12.096  u_ahb.config_hold[12]_reg/Q -> u_ahb.config_copy[11]_reg/D
+    ff_n40C_1v95   hold   through      0.165  res_ready -> u_output.res_data[25]_reg/D
+    ff_n40C_1v95   hold   to           0.400  hresetn -> u_ahb.ctrl_soft_signed_reg/RESET_B
+    ff_n40C_1v95   hold   from         0.192  u_ctrl.settings[2][11]_reg/Q -> u_intake.open_config[11]_reg/SCD
+
+The abstract LEF of eco-7 equals that of release 1.0 byte for byte, since
+the input net of ``haddr[11]`` is no longer routed again.
+
+Sign-off of eco-7
+-----------------
+
+``signoff run signoff/jdet-soft-signed.toml -j 6 --record`` on commit
+a85b73b, in the build folder where eco-7 was made, passed every check::
+
+    PASS  frozen       7 of 7 items passed
+        note: placement: frozen.except allows 84 changes
+        note: clock_tree: frozen.except allows 9 changes
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS jdet-soft-signed: 31 passed; not applicable: levels,
+    faults, record
+
+Sign-off's figures against release 1.0 and eco-6 (runs/signoff.csv holds
+eco-7's):
+
+============================ =============== =============== ===============
+figure                       release 1.0     eco-6           eco-7
+============================ =============== =============== ===============
+setup at ss                  +0.783 ns       +0.783 ns       +0.784 ns
+hold at ff                   +0.046 ns       +0.036 ns       +0.051 ns
+hold at tt                   +0.070 ns       +0.102 ns       +0.074 ns
+hold at ss                   +0.199 ns       +0.199 ns       +0.199 ns
+slew over 1.2 ns             0 pins          0 pins          0 pins
+power on test=workload, tt   84.10 mW        84.13 mW        84.13 mW
+IR drop, VDD                 0.35%           0.35%           0.35%
+DRC                          0               0               0
+cells added                  n/a             268 (goal 300)  258 (goal 300)
+cells removed                n/a             84 (goal 110)   84 (goal 110)
+cells moved, resized         n/a             0, 0 (goal 10)  0, 0 (goal 10)
+nets rerouted                n/a             611 (goal 600)  590 (goal 600)
+============================ =============== =============== ===============
+
+``signoff run signoff/jdet-soft-signed.toml -j 6 --release`` on the same
+build then gave ``SIGNOFF PASS jdet-soft-signed: 32 passed; not applicable:
+levels, faults``, its record check included.
+
+The worst slew at ss is now an SRAM address pin (0.591 ns), so no reused
+net came near the 1.2 ns limit. The flow's own checks on the ECO's
+database passed: scan shift through all eight chains (9,705 scan flops),
+the four-state check, the block report, the read-back of its views
+(largest model difference 0.0051 ns at ss) and the paths above. The RC
+correlation and stage margin checks were not run on the ECO, since they
+judge stages that it does not run.

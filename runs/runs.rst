@@ -34,6 +34,7 @@ eco-4             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%,
 rebuild-1.0       routed       +0.783   0.000   +0.050   0          n/a   48.1%, 64,086 cells
 eco-5             ECO routed   +0.784   0.000   +0.051   n/a        n/a   slew 1.205 ns, scan link
 eco-6             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%, 64,295 cells
+eco-7             ECO routed   +0.784   0.000   +0.051   n/a        0     48.2%, 64,292 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95

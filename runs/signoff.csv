@@ -24,16 +24,16 @@ jdet-soft-signed,bench_latency_min_cycles,11000
 jdet-soft-signed,bench_power_from_ns,907332
 jdet-soft-signed,bench_power_to_ns,2.05997e+06
 jdet-soft-signed,bench_proc_max_cycles,8958
-jdet-soft-signed,cell_area_um2,737069
+jdet-soft-signed,cell_area_um2,737017
 jdet-soft-signed,core_area_um2,4.39702e+06
 jdet-soft-signed,die_area_um2,4.48879e+06
 jdet-soft-signed,excepted_endpoints,1436
 jdet-soft-signed,exceptions,14
-jdet-soft-signed,hold_slack_ns,0.035505
+jdet-soft-signed,hold_slack_ns,0.05057
 jdet-soft-signed,max_delays_ns,12.5
 jdet-soft-signed,period_ns,12.5
-jdet-soft-signed,power_mw,84.126
-jdet-soft-signed,setup_slack_ns,0.783491
+jdet-soft-signed,power_mw,84.1279
+jdet-soft-signed,setup_slack_ns,0.783528
 jdet-soft-signed,synth_cells,57239
 jdet-soft-signed,timed_endpoints,41248
-jdet-soft-signed,wire_length_um,2.86804e+06
+jdet-soft-signed,wire_length_um,2.8671e+06

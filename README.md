@@ -52,7 +52,7 @@ are estimates too.
 |---|---|---|---|---|
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
 | 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build, the sign-off run repeated after stale 1.0 models were moved out of the build folder (run record "Views with the block's sign-off timing" in runs/) |
-| 1.1 | a4cdf87 | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19, 106 and 108 | `SIGNOFF OPEN jdet-soft-signed: 30 passed; open: goals`, and `SIGNOFF PASS jdet: 30 passed` for release 1.0 | `signoff run signoff/jdet-soft-signed.toml --record` on `eco-6`; run record "Signed soft output as a functional ECO" (the first try, 5804073 on `eco-4`, was open on slew) |
+| 1.1 | a85b73b | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19, 106 and 108 | `SIGNOFF PASS jdet-soft-signed: 31 passed`, and `SIGNOFF PASS jdet: 30 passed` for release 1.0 | `signoff run signoff/jdet-soft-signed.toml --release` on `eco-7`; run record "Signed soft output as a functional ECO" (5804073 on `eco-4` was open on slew, a4cdf87 on `eco-6` on the goal of nets rerouted) |
 
 The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
 and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
@@ -71,40 +71,39 @@ builds the ECO in build/jdet-soft-signed (doc/flow.rst, "Functional ECO"; run re
 soft output as a functional ECO"). It is judged by its own configuration,
 signoff/jdet-soft-signed.toml, with the same locked limits, a `[frozen]` table against the
 release database and goals from the ECO's estimate. Figures are sign-off's, from the layout
-`eco-6` (commit 7d8179b for the layout and views), unless marked as the flow's.
+`eco-7` (commit a85b73b), unless marked as the flow's.
 
 | target | goal | measured | status |
 |---|---|---|---|
-| setup at ss | at least the routed stage's 0.66 ns | +0.783 ns (release 1.0: +0.783) | met |
-| hold | positive at every corner | +0.036 ns at ff, +0.102 at tt, +0.199 at ss (release 1.0: +0.046, +0.070, +0.199) | met |
+| setup at ss | at least the routed stage's 0.66 ns | +0.784 ns (release 1.0: +0.783) | met |
+| hold | positive at every corner | +0.051 ns at ff, +0.074 at tt, +0.199 at ss (release 1.0: +0.046, +0.070, +0.199) | met |
 | slew, capacitance, fanout | the specification's limits | 0 pins over at every corner and mode | met |
 | ports, pins, pin order, outline, placement, clock tree | kept, but for listed changes | 84 removed cells and 9 new clock sinks listed under `except`; sign-off's frozen check passes | met |
-| cells added, removed, moved | at most 300, 110, 10 | 268 added, 84 removed, 0 moved or resized | met |
-| nets rerouted | at most 600 | 611 | **open** (signoff/pending) |
+| cells added, removed, moved | at most 300, 110, 10 | 258 added, 84 removed, 0 moved or resized | met |
+| nets rerouted | at most 600 | 590 | met |
 | DRC, router markers, antennas | zero | DRC 0 of 236 rules, router markers 0, antenna nets 0, LVS clean | met |
 | IR drop and power | reported against 1.0 | 84.13 mW on `test=workload` at tt (1.0: 84.10); IR drop 0.35% on VDD and 0.30% on VSS, as in 1.0 (estimates: SRAMs at an assumed 6 mW) | figure |
 | function | bench of both formats, equivalence with the new synthesis, RTL comparison | bench, gate simulation, equivalence and RTL comparison all pass | met |
 | scan and reset | every chain shifts, no unknown output after reset | 9,705 scan flops in 8 chains shift clean, new registers included; four-state check passes | met |
 | verification | the same bars as release 1.0 | 98.8% lines, 96.4% branches; 28 of 30 and 17 of 20 mutants | met |
 
-`signoff run signoff/jdet-soft-signed.toml -j 8 --record` on `eco-6` (commit a4cdf87) gives
-`SIGNOFF OPEN jdet-soft-signed (not signed off): 30 passed; open: goals; not applicable:
-levels, faults, record`. Release 1.1 is therefore **not signed off**: every limit of the
-specification passes, and the one open item is the ECO's own goal on nets rerouted, which
-the estimate set at 600 before the first run. The buffers that keep the reused nets (16) and
-the long scan links (7) under the slew limit add their own nets; `eco-4`, with 9 buffers and
-583 nets, had failed the slew limit on one reset net. This was the sixth ECO attempt, each on
-a different cause (run record), so the miss stays listed and `eco-6` is the release 1.1
-database. `signoff run --release` was not run on the ECO's configuration, since an item is
-open. The release 1.0 sign-off in the same `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-run gives `SIGNOFF PASS jdet: 30 passed; not applicable: frozen, levels, faults, record`.
+`signoff run signoff/jdet-soft-signed.toml -j 6 --record` on `eco-7` (commit a85b73b) gives
+`SIGNOFF PASS jdet-soft-signed: 31 passed; not applicable: levels, faults, record`, so
+release 1.1 is **signed off**. `signoff run signoff/jdet-soft-signed.toml -j 6 --release` on the same build gives `SIGNOFF
+PASS jdet-soft-signed: 32 passed; not applicable: levels, faults`. It took seven ECO attempts, each on a different
+cause (run record). `eco-6` had met every limit but missed the goal of 600 rerouted nets by
+11; `eco-7` predicts a reused net's slew from its driver's Liberty table in place of scaling
+it with the capacitance, costs every allowed spread of the new registers over the scan
+chains, and reroutes only the failing pin's net after DRT-1231, which took it from 611 to 590
+nets and from 268 to 258 added cells.
 
-Every stage ran from an empty build folder in this session, but not in one `make signoff`:
-make built release 1.0, the ECO and its views in three invocations (`make signoff-layout`,
-`make eco-layout`, `make eco-views`) while the ECO scripts were still being changed, and
-`make signoff` then ran the own checks and both sign-off runs on the finished databases (82
-min). Its ECO sign-off run failed on a missing patched bench, which `make signoff` did not
-make until commit a4cdf87; only the ECO's sign-off run was repeated after that fix.
+Beside it, a fresh clone of a85b73b with an empty build folder ran `make signoff THREADS=8`. In
+5,809 s it rebuilt release 1.0 and its views, the ECO, and 12 of the ECO's 13 views, and its
+ECO database came out byte for byte as the one signed off above (6_final.def and the final
+report). A kill aimed at an older run then stopped its last view, so this is not one
+uninterrupted `make signoff`: the same command was started again in that clone, and it made
+the last view again and went on to the own checks and both sign-off runs. That second invocation was still in its
+`jdet` sign-off run when these figures were committed, so its verdicts are not recorded here.
 
 ## What is closed and what is open
 
@@ -119,7 +118,7 @@ incrementally to zero markers. The design review's thirteen cases each have thei
 (doc/design_review.rst). The integration notes (doc/integration.rst) and the flow baseline
 (doc/flow.rst) go with the views.
 
-Release 1.0 has nothing pending. Release 1.1 has one pending row, the goal on nets rerouted (above). What remains weak:
+Neither release has anything pending. What remains weak:
 
 - Hold at ff has 46 ps beyond the 50 ps uncertainty by sign-off, 4 ps under the routed
   stage's 0.05 ns target, which the flow's own extraction read as met.
@@ -141,11 +140,13 @@ Release 1.0 has nothing pending. Release 1.1 has one pending row, the goal on ne
   does not read. A candidate stays below 20,480 from the first candidate of a trellis on, and
   the bests written before it are replaced before any capture.
   Mutant 106 of the release 1.1 draw (`u_tables.sin_bits` never reset) is proved by `make reset-proof`.
-- Release 1.1: the ECO's slew prediction for a reused net scales the whole released slew with
-  the capacitance, which is pessimistic for lightly loaded nets (four got a buffer they may not
-  need) and leaves out the new wire's resistance, which is why it keeps a third of the limit in
-  hand. The cone copy's new session after DRT-1231 repeats the release repair stage's code,
-  since that stage belongs to release 1.0 and stays as it is. The bench of the signed format
+- Release 1.1: the ECO's slew prediction for a reused net adds the rise that the driver's
+  Liberty table gives for the new load, but leaves out the new wire's resistance, which is why
+  it keeps a third of the limit in hand. The scan assignment takes chains from the release's
+  chain list and does not reorder released members, so chain 3, with no member within 100 um
+  of a new register, keeps two buffered links. The cone copy's new session after DRT-1231
+  repeats the release repair stage's code, since that stage belongs to release 1.0 and stays
+  as it is; eco-7 did not need it, so that path last ran in eco-6. The bench of the signed format
   was judged by hand-made faults, since no drawn mutant lies in the new logic, and an AHB reset
   with the field set is not tested.
 - The bench check of the double drop sees the +2 at once but cannot see from outside that
