@@ -482,3 +482,18 @@ the four-state check, the block report, the read-back of its views
 (largest model difference 0.0051 ns at ss) and the paths above. The RC
 correlation and stage margin checks were not run on the ECO, since they
 judge stages that it does not run.
+
+A fresh clone of a85b73b with an empty build folder ran ``make signoff
+THREADS=8`` beside these runs. In 5,809 s it rebuilt release 1.0 and its
+views, the ECO and 12 of the ECO's 13 views, and its ECO database equals
+eco-7 byte for byte. A kill aimed at an older run stopped its last view, and
+the same command, started again in the clone, made that view and ran the
+own checks and both sign-off runs in 5,926 s::
+
+    SIGNOFF PASS jdet: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS jdet-soft-signed: 31 passed; not applicable: lock, levels,
+    faults
+
+The lock check does not apply in a clone outside the project's folder. Not
+run: one uninterrupted ``make signoff`` from a clean checkout, since the
+clone's run was stopped once as described.
