@@ -162,3 +162,4 @@ include flow/timing.mk
 include flow/views.mk
 include flow/trial.mk
 include flow/eco.mk
+include flow/grade.mk

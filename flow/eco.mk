@@ -40,8 +40,10 @@ $(ECO_SRC)/$(1).sha256 $(4) &: $(ECO_HASH)/$(1)_sources.sha256
 	@echo "patch $(2)"; patch -p1 -F 0 -s -d $(ECO_SRC) < $(2)
 	@cp $$< $(ECO_SRC)/$(1).sha256
 endef
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-$(eval $(call eco_source_rule,rtl,eco/soft_signed.patch,$(RTL_FILES),$(ECO_RTL)))
+# The release's RTL by its own path, since the grade's make runs with RTL_DIR set to its copy
+RELEASE_RTL := $(sort $(wildcard rtl/*.sv))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASE_RTL))
+$(eval $(call eco_source_rule,rtl,eco/soft_signed.patch,$(RELEASE_RTL),$(ECO_RTL)))
 $(eval $(call eco_source_rule,tb,eco/jdet_tb.patch,tb/jdet_tb.sv))
 
 eco-sources: $(ECO_SRC)/rtl.sha256 $(ECO_SRC)/tb.sha256

@@ -35,6 +35,8 @@ rebuild-1.0       routed       +0.783   0.000   +0.050   0          n/a   48.1%,
 eco-5             ECO routed   +0.784   0.000   +0.051   n/a        n/a   slew 1.205 ns, scan link
 eco-6             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%, 64,295 cells
 eco-7             ECO routed   +0.784   0.000   +0.051   n/a        0     48.2%, 64,292 cells
+jdet100-trial     placement    -1.447   -354.8  n/a      n/a        n/a   47%, 59,950 cells
+jdet100-trial     clock tree   -0.512   -61.35  +0.043   n/a        n/a   48.1%, 62,674 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -67,3 +69,7 @@ and the sign-off failure that sent each run back; they are recorded in the
 run record "Signed soft output as a functional ECO". Overflow does not apply,
 since the ECO routes incrementally, and DRC is sign-off's count where its
 DRC ran.
+
+Rows named ``jdet100-*`` are the 100 MHz grade, timed at 10.0 ns with constraints/jdet100/func.sdc.
+``jdet100-trial`` is release 1.1's RTL through release 1.0's flow at that clock (run record
+"100 MHz trial profile").

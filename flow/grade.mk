@@ -1,0 +1,67 @@
+# 100 MHz grade jdet100: release 1.1's function at 10 ns, in release 1.1's outline
+#
+# The grade's stages are the release's make rules, run by a second make with the grade's
+# results folder, sources and constraints. Release 1.0 and 1.1 keep their own folders.
+
+GRADE := jdet100
+GRADE_DIR := $(BUILD_DIR)/$(GRADE)
+GRADE_SDC_FUNC := constraints/jdet100/func.sdc
+
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_HASH := $(GRADE_DIR)/hash
+
+.PHONY: grade-sources grade-trial grade-profile
+
+# Patched copies of the RTL and the bench
+# The RTL is release 1.1's patched copy with the grade's own patch on top. The bench is the
+# released one with release 1.1's patch, and the grade's bench patch where there is one. A patch
+# that does not apply exactly stops the build.
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RELEASE_RTL))
+GRADE_TB_PATCHES := eco/jdet_tb.patch $(wildcard jdet100/jdet_tb.patch)
+
+$(GRADE_HASH)/rtl_sources.sha256: eco/soft_signed.patch jdet100/rtl.patch $(RELEASE_RTL) FORCE
+	$(call hash_inputs)
+
+$(GRADE_SRC)/rtl.sha256 $(GRADE_RTL) &: $(GRADE_HASH)/rtl_sources.sha256
+	@rm -rf $(GRADE_SRC)/rtl && mkdir -p $(GRADE_SRC)
+	@cp -r rtl $(GRADE_SRC)/
+	@echo "patch eco/soft_signed.patch jdet100/rtl.patch"
+	@patch -p1 -F 0 -s -d $(GRADE_SRC) < eco/soft_signed.patch
+	@patch -p1 -F 0 -s -d $(GRADE_SRC) < jdet100/rtl.patch
+	@cp $< $(GRADE_SRC)/rtl.sha256
+
+$(GRADE_HASH)/tb_sources.sha256: $(GRADE_TB_PATCHES) tb/jdet_tb.sv FORCE
+	$(call hash_inputs)
+
+$(GRADE_SRC)/tb.sha256: $(GRADE_HASH)/tb_sources.sha256
+	@rm -rf $(GRADE_SRC)/tb && mkdir -p $(GRADE_SRC)
+	@cp -r tb $(GRADE_SRC)/
+	@$(foreach patch,$(GRADE_TB_PATCHES),echo "patch $(patch)"; patch -p1 -F 0 -s -d $(GRADE_SRC) < $(patch);)
+	@cp $< $@
+
+grade-sources: $(GRADE_SRC)/rtl.sha256 $(GRADE_SRC)/tb.sha256
+
+
+# Trial: release 1.1's RTL with the release's synthesis, floorplan, placement and tree, timed
+# at 10 ns
+GRADE_TRIAL_DIR := $(GRADE_DIR)/trial
+GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(GRADE_TRIAL_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+  SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC)
+
+grade-trial: eco-sources
+	$(GRADE_TRIAL_MAKE) $(GRADE_TRIAL_DIR)/4_1_cts.odb
+
+# Path classes of the trial at 10 ns, and of release 1.0 at 12.5 ns beside it, at placement and
+# after the tree. $(1) results, $(2) stage, $(3) report, $(4) SDC
+GRADE_CLASSES = @echo "openroad scripts/path_classes.tcl $(1) $(2)"; mkdir -p $(dir $(3)); \
+  env RESULTS_DIR=$(1) REPORT_DIR=$(dir $(3)) SDC_FLOW=$(4) STAGE=$(2) CLASS_REPORT=$(3) \
+    $(OPENROAD) scripts/path_classes.tcl > $(basename $(3)).log 2>&1 || { tail -n 20 $(basename $(3)).log; exit 1; }
+
+GRADE_PROFILE := $(GRADE_TRIAL_DIR)/reports/profile
+
+grade-profile:
+	$(call GRADE_CLASSES,$(GRADE_TRIAL_DIR),place,$(GRADE_PROFILE)/place_100mhz.rpt,$(GRADE_SDC_FUNC))
+	$(call GRADE_CLASSES,$(RESULTS_DIR),place,$(GRADE_PROFILE)/place_80mhz.rpt,$(SDC_FUNC))
+	$(call GRADE_CLASSES,$(GRADE_TRIAL_DIR),cts,$(GRADE_PROFILE)/cts_100mhz.rpt,$(GRADE_SDC_FUNC))
+	$(call GRADE_CLASSES,$(RESULTS_DIR),cts,$(GRADE_PROFILE)/cts_80mhz.rpt,$(SDC_FUNC))
+	@cat $(foreach stage,place cts,$(GRADE_PROFILE)/$(stage)_100mhz.rpt $(GRADE_PROFILE)/$(stage)_80mhz.rpt)
