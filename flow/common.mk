@@ -45,6 +45,10 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_FLOW := $(SDC_FUNC)
 export SDC_FUNC SDC_SHIFT SDC_FLOW
 
+# Setup and hold margins of the layout stages
+MARGINS ?= flow/margins.tcl
+export MARGINS
+
 # Input hashes
 # A stage's outputs depend on its hash file, which the rule below rewrites only when the
 # content of an input or a listed setting changes. A fresh checkout beside an existing

@@ -65,3 +65,63 @@ grade-profile:
 	$(call GRADE_CLASSES,$(GRADE_TRIAL_DIR),cts,$(GRADE_PROFILE)/cts_100mhz.rpt,$(GRADE_SDC_FUNC))
 	$(call GRADE_CLASSES,$(RESULTS_DIR),cts,$(GRADE_PROFILE)/cts_80mhz.rpt,$(SDC_FUNC))
 	@cat $(foreach stage,place cts,$(GRADE_PROFILE)/$(stage)_100mhz.rpt $(GRADE_PROFILE)/$(stage)_80mhz.rpt)
+
+# The grade's layout
+# A second make runs the release's stage rules in the grade's folder, with the grade's sources,
+# functional SDC, stage margins, synthesis target and SRAM clock lead. Synthesis maps for 7.4 ns
+# at ss: 10 ns less the uncertainty, the flop's setup, the routed repair margin, 0.34 ns of
+# derate on the unshared clock paths and 0.5 ns of wire, over the 5% data derate.
+GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
+  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-place grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
+  grade-floorplan-spoiled grade-ci grade-signoff
+
+grade-synth: grade-sources
+	$(GRADE_MAKE) synth
+
+grade-place: grade-synth
+	$(GRADE_MAKE) place check-floorplan
+
+grade-layout: grade-synth
+	$(GRADE_MAKE) signoff-layout
+
+grade-views: grade-layout
+
+# Bench, coverage and mutants of the grade's RTL, and its placed database before routing
+grade-bench: grade-sources
+	signoff run signoff/jdet100.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/grade-bench
+
+grade-early: grade-place
+	signoff run signoff/jdet100.toml --early $(GRADE_DIR)/3_3_dpl.odb --out $(SIGNOFF_OUT)/grade-early
+
+# Outline, pins and feed points against release 1.1, and a copy with one pin moved that the
+# check must reject
+GRADE_RELEASE := RELEASE_LEF=views/jdet-soft-signed/jdet.lef RELEASE_CONFIG=signoff/jdet-soft-signed.toml
+
+grade-floorplan: grade-place
+	@echo "check_grade_floorplan $(GRADE_DIR)/3_3_dpl.odb"
+	@env $(GRADE_SETTINGS) LOG_DIR=$(GRADE_DIR)/logs REPORT_DIR=$(GRADE_DIR)/reports $(GRADE_RELEASE) $(OPENROAD) \
+	  scripts/check_grade_floorplan.tcl > $(GRADE_DIR)/logs/check_grade_floorplan.log 2>&1; status=$$?; \
+	  grep -h "^PASS\|^FAIL\|^Error\|^check_grade" $(GRADE_DIR)/logs/check_grade_floorplan.log; exit $$status
+
+grade-floorplan-spoiled: grade-place
+	@echo "check_grade_floorplan on a copy with res_valid moved, which must fail"
+	@env $(GRADE_SETTINGS) REPORT_DIR=$(GRADE_DIR)/reports SPOIL=pin $(OPENROAD) flow/layout/spoil.tcl \
+	  > $(GRADE_DIR)/logs/spoil_grade_pin.log 2>&1 || { tail -n 20 $(GRADE_DIR)/logs/spoil_grade_pin.log; exit 1; }
+	@if env $(GRADE_SETTINGS) REPORT_DIR=$(GRADE_DIR)/reports CHECK_DB=$(GRADE_DIR)/spoiled_pin.odb $(GRADE_RELEASE) \
+	    $(OPENROAD) scripts/check_grade_floorplan.tcl > $(GRADE_DIR)/logs/check_grade_floorplan_pin.log 2>&1; then \
+	  echo "check_grade_floorplan passed a design with res_valid moved"; exit 1; \
+	fi
+	@grep -h "^FAIL signal pins" $(GRADE_DIR)/logs/check_grade_floorplan_pin.log || \
+	  { tail -n 20 $(GRADE_DIR)/logs/check_grade_floorplan_pin.log; echo "check_grade_floorplan failed, but not on the pin"; exit 1; }
+
+# The flow's own checks on the grade's final database
+GRADE_OWN_CHECKS := scan-shift xcheck rc-correlation check-margins block-report check-views
+
+grade-checks: grade-floorplan grade-floorplan-spoiled
+	@status=0; for check in $(GRADE_OWN_CHECKS); do $(GRADE_MAKE) $$check || status=1; done; exit $$status
+
+# What CI runs of the grade: its bench, and its flow through placement judged early
+grade-ci: grade-bench grade-early grade-floorplan grade-floorplan-spoiled

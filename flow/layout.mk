@@ -2,7 +2,8 @@
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 GPL_TIMING_DRIVEN ?= 1
-export GPL_TIMING_DRIVEN
+SRAM_CLOCK_LEAD ?= 0
+export GPL_TIMING_DRIVEN SRAM_CLOCK_LEAD
 LAYOUT_COMMON := flow/layout/load.tcl $(TECH_INPUTS) $(SDC_FLOW) /opt/signoff/sdc.tcl
 
 # $(1) script, $(2) stage
@@ -69,10 +70,10 @@ $(RESULTS_DIR)/3_3_dpl.odb: $(HASH_DIR)/dpl.sha256
 	$(call run_stage,flow/layout/dpl.tcl,3_3_dpl)
 
 # Clock tree and global route
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/layout/tree.tcl flow/margins.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/layout/tree.tcl $(MARGINS)
 
 $(HASH_DIR)/cts.sha256: flow/layout/cts.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/3_3_dpl.odb FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD))
 
 $(RESULTS_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha256
 	$(call run_stage,flow/layout/cts.tcl,4_1_cts)

@@ -6,7 +6,6 @@
 TIMING_DIR ?= $(RESULTS_DIR)/timing
 TIMING_PYTHON ?= python3
 TIMING_RUN ?= check
-MARGINS ?= flow/margins.tcl
 SPEF_MAX ?= $(RESULTS_DIR)/6_final_max.spef
 SPEF_MIN ?= $(RESULTS_DIR)/6_final_min.spef
 SPEF_NOM ?= $(RESULTS_DIR)/6_final_nom.spef

@@ -1,7 +1,7 @@
 # Clock tree, timing repair after the tree, and detailed placement
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
-source flow/margins.tcl
+source $::env(MARGINS)
 
 read_db $build/3_3_dpl.odb
 source flow/tech/tech.tcl
@@ -275,6 +275,35 @@ dict for {inst root} $sram_roots {
 # to 700 um to the pin. Hung on the leaf net itself, the pin saw a slew of 1 ns at ss, and with
 # the buffer at the pin the long wire slowed the leaf buffers' own net to 0.68 ns.
 set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+# Clock lead of the SRAMs
+# SRAM_CLOCK_LEAD (ns, none by default) lets the SRAM buffer take its clock from a net up to
+# that much earlier at ss than the leaf's own parent, so that read data, which the macro gives
+# out after the falling edge, has more of the half cycle. The write and address paths are full
+# cycle and give up the same time.
+set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 0.0}]
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get [lindex [dict values $arrival] 0] ss_100C_1v60] * 1e9}]
+}
+proc earlier_net {net lead} {
+  set latest [net_arrival $net]
+  while {1} {
+    set driver [net_driver $net]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__clkbuf_} $master] || [string match clkbuf_port_* [[$driver getInst] getName]]} {
+      return $net
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$latest - [net_arrival $above] > $lead} {
+      return $net
+    }
+    set net $above
+  }
+}
+
 dict for {inst root} $sram_roots {
   set iterm [$inst findITerm clk0]
   lassign [pin_centre $iterm] pin_x pin_y
@@ -292,6 +321,12 @@ dict for {inst root} $sram_roots {
     error "no leaf of [$root getName] for [$inst getName]"
   }
   set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+  if {$sram_lead > 0} {
+    set leaf_parent $parent
+    set parent [earlier_net $parent $sram_lead]
+    puts [format "clock of %s %.3f ns ahead of its leaf's parent" [$inst getName] \
+      [expr {[net_arrival $leaf_parent] - [net_arrival $parent]}]]
+  }
 
   set name [string map {. _} [$inst getName]]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]

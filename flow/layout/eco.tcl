@@ -1,7 +1,7 @@
 # Timing repair on the routed database with extracted parasitics
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
-source flow/margins.tcl
+source $::env(MARGINS)
 
 set fillers {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,7 +1,7 @@
 # Global route, repair with its parasitics, and antenna repair
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
-source flow/margins.tcl
+source $::env(MARGINS)
 
 read_db $build/4_1_cts.odb
 source flow/tech/tech.tcl

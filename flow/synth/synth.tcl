@@ -55,7 +55,18 @@ opt -purge
 # the mean register arrival at ss, past the 0.5 ns that sign-off allows a port register.
 select -set result_port jdet_output*/w:res_valid jdet_output*/w:res_last jdet_output*/w:res_data %u %u %ci1:+\[Q\] c:* %i
 select -assert-count 34 @result_port
-clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) @result_port %n
+set ungated @result_port
+
+# Registers that keep a data enable
+# CLOCK_GATE_DATA_ENABLE (none by default) names more registers by selection that stay ungated,
+# with their enable in the data path. It serves registers whose enable comes from a compare in a
+# one-cycle loop: behind a gate the compare would have to meet the gate's clock, which runs
+# about a gate and a leaf level ahead of the registers' own.
+if {[info exists ::env(CLOCK_GATE_DATA_ENABLE)] && $::env(CLOCK_GATE_DATA_ENABLE) ne ""} {
+    select -set data_enable {*}$::env(CLOCK_GATE_DATA_ENABLE)
+    lappend ungated @data_enable %u
+}
+clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$ungated %n
 
 # Registers keep their RTL names, with a suffix
 splitnets
