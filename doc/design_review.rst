@@ -116,3 +116,107 @@ already covered them.
 |       | configuration or release cycle   |          |                                    |                                    |
 |       | is overwritten.                  |          |                                    |                                    |
 +-------+----------------------------------+----------+------------------------------------+------------------------------------+
+
+100 MHz grade
+-------------
+
+The grade's plan had its own review (DR-G1 to DR-G5). The grade's design,
+the section "100 MHz grade" of the specification, was then read by one
+reviewer who had only the customer's requirements and that section and
+recomputed its budgets at 10 ns (DR-G6 to DR-G13). Budgets that the reviewer
+recomputed and found sound: the port rooms (2.4 and 3.6 ns), the output
+rooms, the half-cycle read (4.2 ns with the lead, 3.4 ns without), the
+insertion plan (3.2 to 3.3 ns), the SRAM write paths after the lead (about
+1.5 ns), port hold through one select, and the scaled margins.
+
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| id     | failing case                     | severity | fix                                | covered by                         |
++========+==================================+==========+====================================+====================================+
+| DR-G1  | A port path keeps its absolute   | high     | Port classes in the trial profile. | Run record "100 MHz trial profile" |
+|        | budget and loses the whole 2.5   |          | Every register that res_ready      | (+0.14 and +1.02 ns after the tree |
+|        | ns: res_ready into the output    |          | reaches selects between next       | at 10 ns) and the grade's routed   |
+|        | queue went from +1.55 to about   |          | values prepared from registered    | run per class; the locked bench on |
+|        | -0.95 ns and smp_itsc through    |          | state. The sample port keeps the   | the grade's RTL                    |
+|        | the header check from +2.21 to   |          | release's six-level form, which    |                                    |
+|        | about -0.29 ns (plan estimates   |          | mapped faster than three one-      |                                    |
+|        | for the routed block).           |          | select forms (2.4 to 2.6 against   |                                    |
+|        |                                  |          | 3.0 ns of ideal slack): the one-   |                                    |
+|        |                                  |          | select rule is not met there.      |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G2  | Port budgets count from the      | medium   | The grade is a drop-in for the     | make grade-floorplan (outline, 207 |
+|        | block's mean clock arrival. A    |          | floorplan only. The integration    | pins, feed points against release  |
+|        | grade with a 4.0 ns tree moves   |          | notes give its own mean and        | 1.1) and make grade-floorplan-     |
+|        | it by about 1.8 ns at ss, so a   |          | reference arrivals per corner.     | spoiled (fails on res_valid        |
+|        | chip balanced to release 1.1     |          |                                    | moved); the integration notes'     |
+|        | loses hold at the decoder.       |          |                                    | clock table from the grade's block |
+|        |                                  |          |                                    | report                             |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G3  | A first draft sold the grade as  | high     | Same four carriers, same ports and | The locked bench; no carrier code  |
+|        | a five-carrier part, which the   |          | frame format.                      | is added                           |
+|        | two-bit carrier field cannot     |          |                                    |                                    |
+|        | name.                            |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G4  | The limits plan 120,000 cells    | low      | Not adopted: both follow twice the | make grade-place runs check-       |
+|        | against 76,000 for jdet.         |          | level's estimate, and the          | floorplan on the grade             |
+|        |                                  |          | floorplan check holds utilization. |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G5  | SRAM power was scaled from an    | low      | Not adopted: only the added 6 mW   | The grade's power figures, Liberty |
+|        | assumption: 7.5 mW each is added |          | is scaled; the Liberty part        | and added parts apart, in its run  |
+|        | on top of the macros' own        |          | follows the workload at 10 ns.     | record                             |
+|        | Liberty power.                   |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G6  | A path mapped to 8.0 ns keeps 10 | high     | Synthesis maps for 6.0 ns, which   | Sign-off setup at ss; make check-  |
+|        | - 0.375 - 0.45 - 8.0 x 1.05 -    |          | left every class 1.75 ns or more   | margins on the grade's final run   |
+|        | 0.53 = 0.245 ns before the       |          | of ideal slack; placement keeps    |                                    |
+|        | derate on about 3 ns of unshared |          | 0.50 ns for the clock derate and   |                                    |
+|        | clock (0.27 to 0.34 ns), so it   |          | local skew; a routed row in the    |                                    |
+|        | misses the routed repair target. |          | budget table.                      |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G7  | A port register may sit anywhere | medium   | No change: where the tree builder  | Sign-off's port-register skew      |
+|        | in the 1.0 ns spread, which eats |          | puts a delay chain in front of the | check and the grade's block report |
+|        | res_ready's room.                |          | ungated registers, which include   |                                    |
+|        |                                  |          | the result port's, the tree stage  |                                    |
+|        |                                  |          | shortens it until they lie 0.2 ns  |                                    |
+|        |                                  |          | ahead of the mean, and sign-off    |                                    |
+|        |                                  |          | bounds every port register's       |                                    |
+|        |                                  |          | offset.                            |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G8  | With the unit gates folded, a    | medium   | The loop's registers (best,        | The grade's synthesis log and the  |
+|        | 16-bit ACS register with the     |          | best_index, rival, rival_member)   | ACS class of the grade's profile   |
+|        | compare as its enable gets an    |          | keep a data enable:                | at placement and after routing     |
+|        | inferred gate, and the compare   |          | CLOCK_GATE_DATA_ENABLE in          |                                    |
+|        | must meet the gate's clock,      |          | synthesis, which asserts that it   |                                    |
+|        | about 1 ns ahead of the          |          | selects registers.                 |                                    |
+|        | registers'.                      |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G9  | Removing unit gates lets buffers | medium   | Not adopted: nested gates were the | Sign-off power from the workload   |
+|        | above the inferred gates toggle  |          | trial's largest cause (161 delay   | at 10 ns against release 1.1 in    |
+|        | in idle units, and registers in  |          | buffers, 1.3 ns of skew). Every    | the grade's run record, and sign-  |
+|        | groups under eight lose gating.  |          | inferred gate's enable carries the | off's IR drop                      |
+|        |                                  |          | unit enable, so idle units stay    |                                    |
+|        |                                  |          | gated below the tree.              |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G10 | A read issued one cycle earlier  | medium   | No read moves: the raw registers   | test=mod16, test=mod32 and         |
+|        | for the raw word register may    |          | load at the edge where state and   | test=bunched: every frame checked  |
+|        | meet the write of the same word. |          | members loaded, and the select     | against the model                  |
+|        |                                  |          | moves after them.                  |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G11 | A descriptor field written in    | medium   | The copy loads at proc_start,      | test=bunched, test=bunched16 and   |
+|        | the cycle in which the           |          | after the burst's last sample has  | test=config: back-to-back bursts   |
+|        | processing pointer moves reaches |          | committed its descriptor, and the  | of both modulations with every     |
+|        | the copy late.                   |          | descriptor in processing does not  | frame checked                      |
+|        |                                  |          | change until the trellis ends.     |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G12 | The SRAM clock lead is measured  | low      | No change: the SRAM buffer takes   | The grade's block report (SRAM and |
+|        | at the leaf's parent net, so the |          | the place of a leaf buffer, so the | register clock pins at each        |
+|        | lead at the pin may differ from  |          | lead at its pin is the lead        | corner) and sign-off hold at ff    |
+|        | 0.8 ns.                          |          | between the nets; the block report |                                    |
+|        |                                  |          | gives the SRAM pins' arrivals      |                                    |
+|        |                                  |          | beside the registers'.             |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-G13 | At real-time burst rate the      | low      | Not adopted: 7.5 mW is the         | Sign-off power and IR drop with    |
+|        | SRAMs are accessed no more often |          | specification's locked figure and  | 7.5 mW per SRAM                    |
+|        | per second than at 80 MHz, so    |          | bounds the power from above.       |                                    |
+|        | 7.5 mW each overstates their     |          |                                    |                                    |
+|        | power by a quarter.              |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+

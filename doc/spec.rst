@@ -856,3 +856,200 @@ does not repeat with today's scripts, which read +4.60% there. With the
 capacitance fitted on ``full-pass-4``, the same check reads +1.02% on that
 layout and +1.09% on ``full-pass-2``, which the fit did not see, with no
 path beyond 5% on either. The final run's figure is in the README.
+
+100 MHz grade
+-------------
+
+The grade ``jdet100`` is the same detector closed at 10.0 ns at
+ss_100C_1v60, for a baseband chip that clocks the detector, the derotator
+and the decoder from one 100 MHz clock. Everything that a user of the block
+sees stays as in release 1.1: ports, registers, the frame format with the
+signed soft output, the latency of exactly 11,000 cycles, the cycle counts
+of every unit and so the PROC figures, the outline (2,679.04 x 1,675.52 um),
+every pin position and the supply feed points. The carrier field stays two
+bits wide, so the grade serves the same four carriers. Only the core clock
+is shorter, and the clock insertion delay, which the chip balances its
+neighbours to, is the grade's own (see the integration notes).
+
+The grade's RTL is release 1.1's patched copy with one more patch,
+jdet100/rtl.patch, and its bench is the released one. Every change below
+answers a path class of the trial profile (run record "100 MHz trial
+profile"), in which release 1.1's RTL went through release 1.0's flow at
+10 ns.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The port budgets stay absolute, because they stand for wire across the die
+and the neighbours' own clock-to-output, so a port path loses the whole
+2.5 ns. The room inside the block for the worst cases is:
+
+================================== ============================================================================================ ===============
+path                               budget (ns)                                                                                  room
+================================== ============================================================================================ ===============
+``res_ready`` to a port register   10.0 - 6.25 input - 0.375 uncertainty - 0.68 ``sdfrtp`` setup - 0.3 arrival gap              2.4 ns
+``smp_*`` to ``smp_ready``         10.0 - 5.0 input - 0.375 - 0.68 - 0.3                                                        3.6 ns
+SRAM read into its register        5.0 half cycle + 0.8 lead - 0.375 - 0.51 clock-to-output with derate - 0.45 setup - 0.3 wire 4.2 ns
+register to register, ideal clocks 10.0 - 0.375 - 0.45 setup, less 5% on the data path                                          8.7 ns of logic
+register to register, routed       the same less 0.53 repair margin, 0.34 derate on 3.4 ns of unshared clock and 0.5 wire       7.4 ns of logic
+================================== ============================================================================================ ===============
+
+A path of 8.5 ns of logic, like the descriptor select into the estimator,
+therefore has no room for clock skew, and the tree's spread must stay well
+under the 1.3 ns that the trial lost on it.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+In the trial the tree builder balanced registers behind two nested gates (a
+unit's ``jdet_clock_gate`` and a gate that synthesis inferred below it)
+against registers behind one, with 161 delay buffers, and the insertion at
+ss came to 5.5 ns mean with 1.6 ns spread. The grade has at most one gate
+between the clock root and any register. The unit gates of the
+estimator, the tables (five gates), the lanes, the ACS and the traceback
+are removed, and each unit enable becomes part of the enable of every
+register that the unit gate clocked. Synthesis then infers one
+``sdlclkp`` for each group of eight or more registers that share an enable,
+as before, and registers in smaller groups keep a data enable. Behaviour is
+unchanged, since a gated clock and an enable both hold a register, and every
+gate still clocks in shift mode through its test enable.
+
+The insertion delay at ss is planned as 0.6 ns for the clock pin's
+``clkbuf_16`` and the wire into the die, about 1.6 ns for four levels of
+``clkbuf_16`` across the outline, 0.4 ns for the one gate and 0.6 ns for one
+or two leaf levels, about 3.3 ns in all. The grade's targets are at most
+4.0 ns mean insertion and 1.0 ns spread for ``clk_core`` at ss over the
+register clock pins, as the block report measures them.
+
+The SRAM clock pins stay off the tree while it is built and are then hung on
+it, each through a ``clkbuf_16`` of its own, as in release 1.0. In the grade
+the buffer takes its clock from the highest net of the branch that lies at
+most 0.8 ns ahead of the nearest leaf's parent at ss
+(``SRAM_CLOCK_LEAD`` = 0.8), so that a macro is clocked up to 0.8 ns before
+the registers that read it. That time comes off the half cycle's read path
+and goes to the write, address and enable paths, which are full cycle and
+had 2.3 ns to spare in the trial.
+
+Logic changes within the cycle schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No change moves a cycle that a port or a status register shows. Logic is
+restructured, computed ahead from registered state, or moved behind a
+register where the value is first used at least one cycle later.
+
+Each unit's change, with the class of the trial that it answers:
+
+``jdet_output`` (``res_ready``, +0.14 ns only after repair sized its cone)
+  Every register that ``res_ready`` reaches (``res_valid``, ``res_last``,
+  ``res_data``, ``frame_signed``, the queue's read pointer and count, the
+  late flag and ``frame_sent``) has its next value for ``res_ready`` high and
+  for low prepared from registered state, and the port only selects. Both
+  values are kept nets, so that synthesis does not fold the hold side back
+  into a load enable in front of the select. The word read from ``u_ob``
+  enters its queue entry with no logic in front: each of the three entries
+  has its own ``jdet_clock_gate``, enabled for the same write as before, and
+  the header byte has a register of its own with a header flag per entry.
+  At most one header is in the queue at a time, because the next header is
+  issued only after the frame's 116 or 145 reads.
+
+``jdet_ctrl`` (control into the estimator, -0.51 ns, -1.45 ns placed)
+  The descriptor fields of the burst in processing are copied into
+  registers at ``proc_start``. The estimator starts one cycle later, and the
+  descriptor in processing does not change until the processing pointer
+  moves at the end of the trellis, so the descriptor select leaves the
+  estimator's, the tables' and the ACS gates' paths. Each burst buffer's
+  read data goes straight into a register of its own (``bb_word``), loaded
+  in the cycle after a read of that buffer.
+
+``jdet_estimator`` (estimator, -0.22 ns)
+  The input capture register is replaced by ``bb_word``. Stage 6 does the
+  shift and saturation and registers the 22-bit result in place of the
+  44-bit total, with the shift a one-hot select over the amounts the
+  sequencer uses (10 and 15 to 19) and the range check beside it. The
+  sample scaling's range test is a bit test, and the training signs go into
+  a 5-bit register when the vector is assembled, off the adder path.
+
+``jdet_tables`` (tables, -0.02 ns) and ``jdet_lane`` (lanes, -0.14 ns)
+  The interferer tap value is a register, loaded at ``load`` and when the
+  tap advances. The wanted multiplier selects on ``loading`` after its two
+  lookups instead of before. A lane's error register holds the sign and the
+  one's complement, which moves the XOR in front of the register.
+
+``jdet_acs`` (ACS loop, +0.17 ns)
+  The loop stays one cycle: the 16-bit Kogge-Stone add of the registered
+  path metric and branch metric, the compare beside the add, the select. The
+  burst buffer words load in fetch cycles 3 and 4 and the sample is scaled
+  in cycle 5 instead of 4, which the base values first read in cycle 9. The
+  registers whose enable is the loop's compare (``best``, ``best_index``,
+  ``rival``, ``rival_member``) keep a data enable in synthesis
+  (``CLOCK_GATE_DATA_ENABLE``), because behind a gate the compare would have
+  to meet the gate's clock, about 1 ns ahead of the registers' own.
+
+``jdet_traceback`` (traceback read, -0.18 ns)
+  The 64-bit survivor and metric-difference words go into ``sv_word`` and
+  ``md_word`` straight from the macros, at the edge where ``state`` and
+  ``members`` used to load. ``members``, ``subset``, ``rival_low`` and
+  ``rel`` are picked from these registers by ``state`` in the next cycle,
+  and are valid in the same cycle as before. ``state`` takes its next value
+  one cycle later than before (flag ``fresh``), which no read depends on,
+  because the read address follows the symbol count alone. The writes to the
+  output buffer and ``done`` keep their cycles, so PROC is unchanged.
+
+``jdet_intake`` (sample port, +1.02 ns)
+  Unchanged. Three forms with the port bits through one select (prepared
+  arms for a reserved and a valid header, kit ``mux4`` cells, one flat
+  and-or) mapped to 2.4 to 2.6 ns of ideal-clock slack against 3.0 ns for
+  the release's six fast levels, because ABC maps the port side for area
+  when it sees every input at time zero. The release form stays, and the
+  rule of one select is not met on this port (see the review table).
+
+The unit clock gates of the estimator, the tables (five gates), the lanes,
+the ACS and the traceback are removed, as the clock structure above says.
+The three queue-entry gates of ``jdet_output`` are the only gates that the
+RTL instantiates.
+
+Floorplan
+~~~~~~~~~
+
+The die, the core, the macro rows and orientations, the channels, the pin
+positions and the power grid are those of release 1.0 and 1.1, built by the
+same scripts. The trial showed no read or write path that is long because of
+distance: the SRAM address, data and enable paths kept 2.3 ns after the tree
+and the other SRAM reads 0.87 ns, and the failing traceback read lost its
+time to the nested clock gates and to the select logic, not to the wire from
+``u_sv1``. The macros therefore stay where they are. The grade's floorplan
+check (``make grade-floorplan``) compares the outline, every signal pin's
+layer and shape and the feed points with release 1.1's abstract and sign-off
+configuration, and ``make grade-floorplan-spoiled`` shows it failing on a
+copy with ``res_valid`` moved.
+
+Synthesis and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A routed path has about 7.4 ns for its logic (the budget table), so the
+grade's paths need about 1.9 ns of ideal-clock slack after synthesis.
+Mapped for 7.5 ns at ss, the deepest paths of the grade's RTL kept only 1.3
+to 1.5 ns; mapped for 6.0 ns, every class kept 1.75 ns or more. Synthesis
+therefore maps for 6.0 ns (``ABC_DELAY_PS`` = 6000). After the tree, the
+stage margins are those of release 1.0 scaled by 0.8, the ratio of the
+periods, since each covers an estimate error that grows with the length of
+the paths. Placement keeps the release's 0.50 ns, because with ideal clocks
+it must also cover the derate on the tree's unshared part (about 0.3 ns)
+and local skew (flow/jdet100/margins.tcl):
+
+========================== ============ =========
+stage                      release 1.0  grade
+========================== ============ =========
+placement (ideal clocks)   0.50 ns      0.50 ns
+after the tree             0.45 ns      0.36 ns
+global route               0.70 ns      0.56 ns
+routed, repair target      0.66 ns      0.53 ns
+hold from the tree on      0.05 ns      0.05 ns
+========================== ============ =========
+
+Power
+~~~~~
+
+Each SRAM adds 7.5 mW to its own Liberty power, the 6 mW of 80 MHz scaled by
+the access rate, for power and IR drop. The macros' Liberty part comes from
+the workload's activity at 10 ns, and the run record gives both parts apart.

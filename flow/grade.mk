@@ -68,12 +68,16 @@ grade-profile:
 
 # The grade's layout
 # A second make runs the release's stage rules in the grade's folder, with the grade's sources,
-# functional SDC, stage margins, synthesis target and SRAM clock lead. Synthesis maps for 7.4 ns
-# at ss: 10 ns less the uncertainty, the flop's setup, the routed repair margin, 0.34 ns of
-# derate on the unshared clock paths and 0.5 ns of wire, over the 5% data derate.
+# functional SDC, stage margins, synthesis settings and SRAM clock lead. The grade's paths need
+# about 1.9 ns of ideal-clock slack at 10 ns for the routed repair margin, clock derate and
+# skew. Mapped for 7.5 ns at ss, the deepest of them kept 1.3 to 1.5 ns; mapped for 6.0 ns every
+# class kept 1.75 ns or more. The ACS registers whose enable is the loop's compare keep a data
+# enable.
 GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
-  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8
-GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=6000 SRAM_CLOCK_LEAD=0.8
+GRADE_DATA_ENABLE := jdet_acs*/w:best* jdet_acs*/w:rival*
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS) 'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)'
+
 
 .PHONY: grade-synth grade-place grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
   grade-floorplan-spoiled grade-ci grade-signoff

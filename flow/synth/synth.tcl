@@ -58,12 +58,18 @@ select -assert-count 34 @result_port
 set ungated @result_port
 
 # Registers that keep a data enable
-# CLOCK_GATE_DATA_ENABLE (none by default) names more registers by selection that stay ungated,
-# with their enable in the data path. It serves registers whose enable comes from a compare in a
-# one-cycle loop: behind a gate the compare would have to meet the gate's clock, which runs
-# about a gate and a leaf level ahead of the registers' own.
+# CLOCK_GATE_DATA_ENABLE (none by default) lists the wires, as MODULE/w:NAME patterns, whose
+# registers stay ungated with their enable in the data path. It serves registers whose enable
+# comes from a compare in a one-cycle loop: behind a gate the compare would have to meet the
+# gate's clock, which runs about a gate and a leaf level ahead of the registers' own.
 if {[info exists ::env(CLOCK_GATE_DATA_ENABLE)] && $::env(CLOCK_GATE_DATA_ENABLE) ne ""} {
-    select -set data_enable {*}$::env(CLOCK_GATE_DATA_ENABLE)
+    set patterns $::env(CLOCK_GATE_DATA_ENABLE)
+    set wires [lindex $patterns 0]
+    foreach pattern [lrange $patterns 1 end] {
+        lappend wires $pattern %u
+    }
+    select -set data_enable {*}$wires %ci1:+\[Q\] c:* %i
+    select -assert-min 1 @data_enable
     lappend ungated @data_enable %u
 }
 clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$ungated %n
