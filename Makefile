@@ -4,7 +4,7 @@ include flow/common.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all tech synth ci-flow clean test model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof bench eco-bench early signoff \
+.PHONY: all tech synth ci-flow clean test release-layouts model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof bench eco-bench release-bench early signoff \
     signoff-layout
 
 all: synth
@@ -79,6 +79,11 @@ bench:
 eco-bench: eco-sources
 	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/eco-bench
 
+# Lock, design and bench alone of the two releases, whose RTL and benches are frozen
+release-bench: eco-sources
+	signoff run signoff/jdet.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/release-bench
+	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/release-eco-bench
+
 early: $(RESULTS_DIR)/3_3_dpl.odb
 	signoff run signoff/jdet.toml --early $(RESULTS_DIR)/3_3_dpl.odb --out $(SIGNOFF_OUT)/early
 
@@ -136,9 +141,10 @@ running-proof:
 	  { echo "running-proof: the spoiled proof stopped before the proof"; exit 1; }
 	@echo "running-proof: no mark of a stale running reaches an output, spoiled proof failed"
 
-# The placement run comes first, because it is the longest with make -j.
-test: ci-flow bench eco-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof early \
-    check-floorplan check-floorplan-spoiled
+# The grade's placement run comes first, because it is the longest with make -j. The releases
+# are frozen: CI runs their benches without coverage and mutants and leaves their layout to
+# make signoff, since the grade runs the same placement scripts.
+test: grade-ci release-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.
@@ -147,12 +153,27 @@ OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof running-
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
-signoff: signoff-layout eco-sources eco-layout eco-views
+# The releases' layouts and the grade's run side by side: release 1.0 and the ECO in one make
+# with THREADS, the grade in another with its own six threads. Each make runs its stages one
+# at a time.
+release-layouts: signoff-layout eco-sources eco-layout eco-views
+
+signoff:
 	@status=0; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory -j2 signoff-layouts || status=1; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) grade-checks $(GRADE_PROOFS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	signoff run signoff/jdet.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jdet || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO) || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || status=1; \
 	exit $$status
+
+.PHONY: signoff-layouts release-layouts-one
+signoff-layouts: release-layouts-one grade-layout
+
+release-layouts-one:
+	$(MAKE) --no-print-directory -j1 release-layouts
 
 clean:
 	rm -rf $(RESULTS_DIR) $(TECH_DIR)

@@ -165,12 +165,14 @@ insertion plan (3.2 to 3.3 ns), the SRAM write paths after the lead (about
 |        | on top of the macros' own        |          | follows the workload at 10 ns.     | record                             |
 |        | Liberty power.                   |          |                                    |                                    |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
-| DR-G6  | A path mapped to 8.0 ns keeps 10 | high     | Synthesis maps for 6.0 ns, which   | Sign-off setup at ss; make check-  |
-|        | - 0.375 - 0.45 - 8.0 x 1.05 -    |          | left every class 1.75 ns or more   | margins on the grade's final run   |
-|        | 0.53 = 0.245 ns before the       |          | of ideal slack; placement keeps    |                                    |
-|        | derate on about 3 ns of unshared |          | 0.50 ns for the clock derate and   |                                    |
-|        | clock (0.27 to 0.34 ns), so it   |          | local skew; a routed row in the    |                                    |
-|        | misses the routed repair target. |          | budget table.                      |                                    |
+| DR-G6  | A path mapped to 8.0 ns keeps 10 | high     | Synthesis maps for 7.4 ns, the     | Sign-off setup at ss; make check-  |
+|        | - 0.375 - 0.45 - 8.0 x 1.05 -    |          | routed room for logic (6.0 ns gave | margins on the grade's final run   |
+|        | 0.53 = 0.245 ns before the       |          | more slack but 2% more of the core |                                    |
+|        | derate on about 3 ns of unshared |          | than the utilization bound         |                                    |
+|        | clock (0.27 to 0.34 ns), so it   |          | allows); placement keeps 0.50 ns   |                                    |
+|        | misses the routed repair target. |          | for the clock derate and local     |                                    |
+|        |                                  |          | skew; a routed row in the budget   |                                    |
+|        |                                  |          | table.                             |                                    |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
 | DR-G7  | A port register may sit anywhere | medium   | No change: where the tree builder  | Sign-off's port-register skew      |
 |        | in the 1.0 ns spread, which eats |          | puts a delay chain in front of the | check and the grade's block report |

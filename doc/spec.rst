@@ -1026,11 +1026,13 @@ copy with ``res_valid`` moved.
 Synthesis and stage margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A routed path has about 7.4 ns for its logic (the budget table), so the
-grade's paths need about 1.9 ns of ideal-clock slack after synthesis.
-Mapped for 7.5 ns at ss, the deepest paths of the grade's RTL kept only 1.3
-to 1.5 ns; mapped for 6.0 ns, every class kept 1.75 ns or more. Synthesis
-therefore maps for 6.0 ns (``ABC_DELAY_PS`` = 6000). After the tree, the
+A routed path has about 7.4 ns for its logic (the budget table), and
+synthesis maps for that (``ABC_DELAY_PS`` = 7400). Mapped for 6.0 ns, which
+left every class of the grade's RTL 1.75 ns or more of ideal-clock slack,
+the netlist grew to 70,900 cells and 2.02 mm2, and the utilization at the
+floorplan rose to 46.9%, past the bound of 46% that holds the growth in the
+fixed outline. Mapped for 7.4 ns it has 64,498 cells and 1.97 mm2, and the
+utilization is 45.9%. After the tree, the
 stage margins are those of release 1.0 scaled by 0.8, the ratio of the
 periods, since each covers an estimate error that grows with the length of
 the paths. Placement keeps the release's 0.50 ns, because with ideal clocks

@@ -8,6 +8,9 @@ GRADE_DIR := $(BUILD_DIR)/$(GRADE)
 GRADE_SDC_FUNC := constraints/jdet100/func.sdc
 
 GRADE_SRC := $(GRADE_DIR)/src
+
+# Proofs of mutants that change no output of the grade, run by make signoff
+GRADE_PROOFS :=
 GRADE_HASH := $(GRADE_DIR)/hash
 
 .PHONY: grade-sources grade-trial grade-profile
@@ -68,15 +71,21 @@ grade-profile:
 
 # The grade's layout
 # A second make runs the release's stage rules in the grade's folder, with the grade's sources,
-# functional SDC, stage margins, synthesis settings and SRAM clock lead. The grade's paths need
-# about 1.9 ns of ideal-clock slack at 10 ns for the routed repair margin, clock derate and
-# skew. Mapped for 7.5 ns at ss, the deepest of them kept 1.3 to 1.5 ns; mapped for 6.0 ns every
-# class kept 1.75 ns or more. The ACS registers whose enable is the loop's compare keep a data
-# enable.
+# functional SDC, stage margins, synthesis settings and SRAM clock lead. A routed path has
+# about 7.4 ns for its logic at ss (10 ns less uncertainty, setup, the routed repair margin,
+# derate on the unshared clock and 0.5 ns of wire, over the 5% data derate), and synthesis maps
+# for that. Mapped for 6.0 ns the netlist took 46.9% of the fixed core at the floorplan, past
+# the utilization bound of 46%, and mapped for 7.4 ns it takes 45.9%. The ACS registers whose
+# enable is the loop's compare keep a data enable.
 GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
-  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=6000 SRAM_CLOCK_LEAD=0.8
+  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8
 GRADE_DATA_ENABLE := jdet_acs*/w:best* jdet_acs*/w:rival*
-GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS) 'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)'
+
+# The grade's layout runs with six threads, so that it can run beside release 1.0's eight in
+# make signoff. Its results repeat exactly at that count only.
+GRADE_THREADS := 6
+GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) THREADS=$(GRADE_THREADS) \
+  'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)'
 
 
 .PHONY: grade-synth grade-place grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
@@ -86,7 +95,7 @@ grade-synth: grade-sources
 	$(GRADE_MAKE) synth
 
 grade-place: grade-synth
-	$(GRADE_MAKE) place check-floorplan
+	$(GRADE_MAKE) place check-floorplan check-floorplan-spoiled
 
 grade-layout: grade-synth
 	$(GRADE_MAKE) signoff-layout

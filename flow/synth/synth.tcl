@@ -55,13 +55,14 @@ opt -purge
 # the mean register arrival at ss, past the 0.5 ns that sign-off allows a port register.
 select -set result_port jdet_output*/w:res_valid jdet_output*/w:res_last jdet_output*/w:res_data %u %u %ci1:+\[Q\] c:* %i
 select -assert-count 34 @result_port
-set ungated @result_port
 
 # Registers that keep a data enable
 # CLOCK_GATE_DATA_ENABLE (none by default) lists the wires, as MODULE/w:NAME patterns, whose
-# registers stay ungated with their enable in the data path. It serves registers whose enable
+# registers keep their enable as a select in the data path. It serves registers whose enable
 # comes from a compare in a one-cycle loop: behind a gate the compare would have to meet the
-# gate's clock, which runs about a gate and a leaf level ahead of the registers' own.
+# gate's clock, which runs about a gate and a leaf level ahead of the registers' own. Their
+# enables are undone here, because clockgate leaves a module alone when only part of it is
+# selected.
 if {[info exists ::env(CLOCK_GATE_DATA_ENABLE)] && $::env(CLOCK_GATE_DATA_ENABLE) ne ""} {
     set patterns $::env(CLOCK_GATE_DATA_ENABLE)
     set wires [lindex $patterns 0]
@@ -70,9 +71,9 @@ if {[info exists ::env(CLOCK_GATE_DATA_ENABLE)] && $::env(CLOCK_GATE_DATA_ENABLE
     }
     select -set data_enable {*}$wires %ci1:+\[Q\] c:* %i
     select -assert-min 1 @data_enable
-    lappend ungated @data_enable %u
+    dffunmap -ce-only @data_enable
 }
-clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$ungated %n
+clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) @result_port %n
 
 # Registers keep their RTL names, with a suffix
 splitnets
