@@ -174,14 +174,17 @@ insertion plan (3.2 to 3.3 ns), the SRAM write paths after the lead (about
 |        |                                  |          | skew; a routed row in the budget   |                                    |
 |        |                                  |          | table.                             |                                    |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
-| DR-G7  | A port register may sit anywhere | medium   | No change: where the tree builder  | Sign-off's port-register skew      |
-|        | in the 1.0 ns spread, which eats |          | puts a delay chain in front of the | check and the grade's block report |
-|        | res_ready's room.                |          | ungated registers, which include   |                                    |
-|        |                                  |          | the result port's, the tree stage  |                                    |
-|        |                                  |          | shortens it until they lie 0.2 ns  |                                    |
-|        |                                  |          | ahead of the mean, and sign-off    |                                    |
-|        |                                  |          | bounds every port register's       |                                    |
-|        |                                  |          | offset.                            |                                    |
+| DR-G7  | A port register may sit anywhere | medium   | The cells of jdet_output sit in a  | Sign-off's port-register check,    |
+|        | in the 1.0 ns spread, which eats |          | region at the east pins, which the | the res_ready class of the grade's |
+|        | res_ready's room.                |          | tree of run jdet100-p4 showed was  | routed run and its block report    |
+|        |                                  |          | needed (res_ready 0.40 ns short,   |                                    |
+|        |                                  |          | 0.9 ns of it in the pin's wire).   |                                    |
+|        |                                  |          | Where the tree builder puts a      |                                    |
+|        |                                  |          | delay chain in front of the        |                                    |
+|        |                                  |          | ungated registers the tree stage   |                                    |
+|        |                                  |          | shortens it to 0.2 ns ahead of the |                                    |
+|        |                                  |          | mean, and sign-off bounds every    |                                    |
+|        |                                  |          | port register's offset.            |                                    |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
 | DR-G8  | With the unit gates folded, a    | medium   | The loop's registers (best,        | The grade's synthesis log and the  |
 |        | 16-bit ACS register with the     |          | best_index, rival, rival_member)   | ACS class of the grade's profile   |

@@ -914,6 +914,18 @@ as before, and registers in smaller groups keep a data enable. Behaviour is
 unchanged, since a gated clock and an enable both hold a register, and every
 gate still clocks in shift mode through its test enable.
 
+One level of gating alone did not shorten the tree enough (run record
+"100 MHz grade: synthesis, placement and the clock tree"). The builder still
+balanced every gated branch against a latency that it overestimated, with
+up to eight delay buffers in front of small gates, and a gate of several
+hundred registers got three levels of its own. Two steps of the tree stage
+take care of that. Before the tree is built, a gate with more than 64
+registers is copied, with the same inputs, until each copy drives at most 64
+registers grouped by place (``CTS_GATE_MAX_SINKS``). After it is built, any
+delay buffer whose registers all arrive more than 0.5 ns after the earliest
+register is taken out, the highest of a chain first, in rounds until none is
+left (``CTS_TRIM_WINDOW``).
+
 The insertion delay at ss is planned as 0.6 ns for the clock pin's
 ``clkbuf_16`` and the wire into the die, about 1.6 ns for four levels of
 ``clkbuf_16`` across the outline, 0.4 ns for the one gate and 0.6 ns for one
@@ -1011,7 +1023,10 @@ RTL instantiates.
 Floorplan
 ~~~~~~~~~
 
-The die, the core, the macro rows and orientations, the channels, the pin
+The cells of ``jdet_output`` are kept in a region of 230 x 200 um against
+the east edge, centred on the result pins (``PORT_REGIONS``). Left to the
+placer, the registers that ``res_ready`` selects for sat 500 um from the
+pin, and the pin's own wire took 0.9 ns of its 2.4 ns. The die, the core, the macro rows and orientations, the channels, the pin
 positions and the power grid are those of release 1.0 and 1.1, built by the
 same scripts. The trial showed no read or write path that is long because of
 distance: the SRAM address, data and enable paths kept 2.3 ns after the tree

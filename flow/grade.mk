@@ -10,7 +10,7 @@ GRADE_SDC_FUNC := constraints/jdet100/func.sdc
 GRADE_SRC := $(GRADE_DIR)/src
 
 # Proofs of mutants that change no output of the grade, run by make signoff
-GRADE_PROOFS :=
+GRADE_PROOFS := grade-proofs
 GRADE_HASH := $(GRADE_DIR)/hash
 
 .PHONY: grade-sources grade-trial grade-profile
@@ -78,17 +78,18 @@ grade-profile:
 # the utilization bound of 46%, and mapped for 7.4 ns it takes 45.9%. The ACS registers whose
 # enable is the loop's compare keep a data enable.
 GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
-  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8
+  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8 CTS_TRIM_WINDOW=0.5 CTS_GATE_MAX_SINKS=64
 GRADE_DATA_ENABLE := jdet_acs*/w:best* jdet_acs*/w:rival*
+GRADE_PORT_REGIONS := u_output res_* 230 200
 
 # The grade's layout runs with six threads, so that it can run beside release 1.0's eight in
 # make signoff. Its results repeat exactly at that count only.
 GRADE_THREADS := 6
 GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) THREADS=$(GRADE_THREADS) \
-  'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)'
+  'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)' 'PORT_REGIONS=$(GRADE_PORT_REGIONS)'
 
 
-.PHONY: grade-synth grade-place grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
+.PHONY: grade-synth grade-place grade-cts grade-grt grade-drt grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
   grade-floorplan-spoiled grade-ci grade-signoff
 
 grade-synth: grade-sources
@@ -96,6 +97,9 @@ grade-synth: grade-sources
 
 grade-place: grade-synth
 	$(GRADE_MAKE) place check-floorplan check-floorplan-spoiled
+
+grade-cts grade-grt grade-drt: grade-synth
+	$(GRADE_MAKE) $(subst grade-,,$@)
 
 grade-layout: grade-synth
 	$(GRADE_MAKE) signoff-layout
@@ -138,3 +142,47 @@ grade-checks: grade-floorplan grade-floorplan-spoiled
 
 # What CI runs of the grade: its bench, and its flow through placement judged early
 grade-ci: grade-bench grade-early grade-floorplan grade-floorplan-spoiled
+
+
+# Proofs of the grade's surviving mutants on its patched RTL
+# Each spoiled proof must fail in the proof itself, with its own message, not in reading.
+GRADE_PROOF_LOGS ?= $(GRADE_DIR)/logs
+GRADE_PROOF = RTL_DIR=$(GRADE_SRC)/rtl $(YOSYS) -c
+
+# $(1) target, $(2) proof, $(3) environment, $(4) message of the spoiled proof
+define grade_spoiled
+	@mkdir -p $(GRADE_PROOF_LOGS)
+	@if env SPOIL=1 $(3) $(GRADE_PROOF) $(2) > $(GRADE_PROOF_LOGS)/$(1)-spoiled.log 2>&1; then \
+	  echo "$(1): the spoiled proof passed"; exit 1; fi
+	@grep -q "$(4)" $(GRADE_PROOF_LOGS)/$(1)-spoiled.log || \
+	  { echo "$(1): the spoiled proof stopped before the proof"; exit 1; }
+endef
+
+.PHONY: grade-bound-proof grade-idle-proof grade-shift-proof grade-read-proof grade-proofs
+
+# Bit 15 of an ACS candidate metric, with the release's invariants and a gated clock for its
+# ghost flags
+grade-bound-proof: grade-sources
+	$(GRADE_PROOF) tests/formal/grade_metric_bound.tcl
+	$(call grade_spoiled,$@,tests/formal/grade_metric_bound.tcl,,proof did fail)
+	@echo "grade-bound-proof: bit 15 of a candidate never reaches a decision, spoiled proof failed"
+
+# fetch_slot bit 3 cleared while the ACS is idle
+grade-idle-proof: grade-sources
+	$(GRADE_PROOF) tests/formal/grade_acs_idle.tcl
+	$(call grade_spoiled,$@,tests/formal/grade_acs_idle.tcl,,differs where it is read)
+	@echo "grade-idle-proof: fetch_slot equal to the design's after start, spoiled proof failed"
+
+# in_shift copied in every cycle but proc_start
+grade-shift-proof: grade-sources
+	$(GRADE_PROOF) tests/formal/grade_ctrl_shift.tcl
+	$(call grade_spoiled,$@,tests/formal/grade_ctrl_shift.tcl,,differs while it is read)
+	@echo "grade-shift-proof: in_shift equal while it is read, spoiled proof failed"
+
+# Both burst buffers enabled on every read
+grade-read-proof: grade-sources
+	$(GRADE_PROOF) tests/formal/grade_ctrl_read.tcl
+	$(call grade_spoiled,$@,tests/formal/grade_ctrl_read.tcl,,differs after a read of the burst)
+	@echo "grade-read-proof: proc_rdata equal after the burst's first read, spoiled proof failed"
+
+grade-proofs: grade-bound-proof grade-idle-proof grade-shift-proof grade-read-proof

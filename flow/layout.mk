@@ -3,7 +3,10 @@
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 GPL_TIMING_DRIVEN ?= 1
 SRAM_CLOCK_LEAD ?= 0
-export GPL_TIMING_DRIVEN SRAM_CLOCK_LEAD
+CTS_TRIM_WINDOW ?= 0
+CTS_GATE_MAX_SINKS ?= 0
+PORT_REGIONS ?=
+export GPL_TIMING_DRIVEN SRAM_CLOCK_LEAD CTS_TRIM_WINDOW CTS_GATE_MAX_SINKS PORT_REGIONS
 LAYOUT_COMMON := flow/layout/load.tcl $(TECH_INPUTS) $(SDC_FLOW) /opt/signoff/sdc.tcl
 
 # $(1) script, $(2) stage
@@ -29,7 +32,7 @@ layout-ci: place check-floorplan check-floorplan-spoiled
 
 # Stages
 $(HASH_DIR)/floorplan.sha256: flow/layout/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS_DIR)/1_synth.v FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,PORT_REGIONS="$(PORT_REGIONS)")
 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha256
 	$(call run_stage,flow/layout/floorplan.tcl,2_1_floorplan)
@@ -73,7 +76,8 @@ $(RESULTS_DIR)/3_3_dpl.odb: $(HASH_DIR)/dpl.sha256
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/layout/tree.tcl $(MARGINS)
 
 $(HASH_DIR)/cts.sha256: flow/layout/cts.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/3_3_dpl.odb FORCE
-	$(call hash_inputs,SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD))
+	$(call hash_inputs,SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CTS_TRIM_WINDOW=$(CTS_TRIM_WINDOW) \
+	  CTS_GATE_MAX_SINKS=$(CTS_GATE_MAX_SINKS))
 
 $(RESULTS_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha256
 	$(call run_stage,flow/layout/cts.tcl,4_1_cts)

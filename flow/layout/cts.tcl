@@ -43,6 +43,74 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates made sdlclkp_4: $resized"
 
+# Clone of large clock gates
+# CTS_GATE_MAX_SINKS (none by default) splits the registers of a gate with more than that many
+# into groups by place, each behind a copy of the gate with the same inputs. A gate of several
+# hundred registers gets a subtree of three levels below it, 1.4 ns at ss on the 100 MHz
+# grade's first tree, which set the earliest arrival that the rest of the tree is trimmed to.
+proc sink_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_place {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [sink_centre $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [sink_centre $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [sink_centre $a] $axis] - [lindex [sink_centre $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+if {[info exists ::env(CTS_GATE_MAX_SINKS)] && $::env(CTS_GATE_MAX_SINKS) > 0} {
+  set limit $::env(CTS_GATE_MAX_SINKS)
+  set cloned 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set groups [split_by_place $sinks $limit]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set name "[$inst getName]_clone$index"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [sink_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr cloned
+    }
+  }
+  puts "clock gate copies: $cloned"
+}
+
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
 # registers that feed and capture them. We take their clock pins off before the tree and hang
@@ -267,6 +335,76 @@ dict for {inst root} $sram_roots {
     [$root getName] $count $late $removed [llength $chain]]
   foreach buffer [lrange $chain 0 [expr {$removed - 1}]] {
     remove_clock_buffer $buffer
+  }
+}
+
+# Late delay chains
+# CTS_TRIM_WINDOW (ns, off by default) takes out delay buffers that put registers late. The
+# tree builder balances the branch of each clock gate with delay buffers against a latency that
+# it overestimates: on the 100 MHz grade's first tree eight of them (2.9 ns) stood in front of
+# gates of 16 registers, which ended 1.7 ns after the earliest registers. In each round every
+# delay buffer whose registers all arrive more than the window after the earliest register of
+# the clock is removed, the highest of a chain first, until none is left.
+proc cone_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clkbuf_} $master]} {
+      lappend found {*}[cone_pins [[$inst findITerm X] getNet]]
+    } elseif {[regexp {dlclkp} $master]} {
+      lappend found {*}[cone_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(CTS_TRIM_WINDOW)] && $::env(CTS_TRIM_WINDOW) > 0} {
+  set window $::env(CTS_TRIM_WINDOW)
+  for {set round 1} {$round <= 20} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set times [dict create]
+    dict for {pin arrival} $pins {
+      dict set times [string map {"\\" ""} [get_full_name $pin]] [expr {[dict get $arrival ss_100C_1v60] * 1e9}]
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $times]]
+    set late {}
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      set arrivals {}
+      foreach pin [cone_pins [[$inst findITerm X] getNet]] {
+        set pin [string map {"\\" ""} $pin]
+        if {[dict exists $times $pin]} {
+          lappend arrivals [dict get $times $pin]
+        }
+      }
+      if {[llength $arrivals] > 0 && [tcl::mathfunc::min {*}$arrivals] > $earliest + $window} {
+        lappend late $inst
+      }
+    }
+    set highest {}
+    foreach inst $late {
+      set driver [net_driver [[$inst findITerm A] getNet]]
+      if {$driver eq "NULL" || [lsearch -exact $late [$driver getInst]] < 0} {
+        lappend highest $inst
+      }
+    }
+    puts [format "trim round %d: earliest register %.3f ns, %d late delay buffers, %d removed" \
+      $round $earliest [llength $late] [llength $highest]]
+    if {[llength $highest] == 0} {
+      break
+    }
+    foreach inst $highest {
+      remove_clock_buffer $inst
+    }
   }
 }
 

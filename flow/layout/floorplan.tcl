@@ -270,6 +270,53 @@ if {$unplaced > 0} {
   error "$unplaced pins are not placed"
 }
 
+# Port regions
+# PORT_REGIONS (none by default) lists units whose cells are kept beside their ports, each as
+# UNIT PORT_PATTERN WIDTH HEIGHT in um: a region that reaches the core edge where the ports lie,
+# centred on them. It serves a port input that must reach many registers in a budget of a few
+# nanoseconds, such as res_ready at 10 ns, whose registers the placer otherwise left 500 um
+# from the pin.
+if {[info exists ::env(PORT_REGIONS)] && $::env(PORT_REGIONS) ne ""} {
+  foreach {unit pattern width height} $::env(PORT_REGIONS) {
+    set ys {}
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [string map {"\\" ""} [$bterm getName]]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $ys] == 0} {
+      error "no port matches $pattern for the region of $unit"
+    }
+    set centre [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set y1 [expr {max([$core yMin], $centre - [um [expr {$height / 2.0}]])}]
+    set y2 [expr {min([$core yMax], $centre + [um [expr {$height / 2.0}]])}]
+    if {[tcl::mathfunc::min {*}$xs] >= [$core xMax]} {
+      set x1 [expr {[$core xMax] - [um $width]}]
+      set x2 [$core xMax]
+    } elseif {[tcl::mathfunc::max {*}$xs] <= [$core xMin]} {
+      set x1 [$core xMin]
+      set x2 [expr {[$core xMin] + [um $width]}]
+    } else {
+      error "the ports $pattern of $unit are not on the west or east edge"
+    }
+    set region [odb::dbRegion_create $block region_$unit]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region group_$unit]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name [string map {"\\" ""} [$inst getName]]
+      if {[string first "$unit." $name] == 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "region of %s: %.1f %.1f %.1f %.1f um, %d cells" $unit [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] $members]
+  }
+}
+
 # Utilization at floorplan
 set tap_area 0.0
 foreach inst [$block getInsts] {

@@ -1,0 +1,105 @@
+100 MHz grade: synthesis, placement and the clock tree
+======================================================
+
+The grade's RTL (release 1.1 with jdet100/rtl.patch) went through the flow
+with the grade's settings (flow/grade.mk): ``make grade-place`` and then
+``make grade-cts``. Each run was judged at placement and after the tree
+with the path classes of the trial profile (scripts/path_classes.tcl), and
+the next run took the fix of what it found. Slack is at ss_100C_1v60 in ns.
+
+Runs
+----
+
+============ ============================== ============ ========== ============ ==========================
+run          settings                       cells, util  placed WNS tree WNS     result
+============ ============================== ============ ========== ============ ==========================
+jdet100-p1   ABC 6.0 ns                     70,900,      +0.016     not run      utilization at floorplan
+                                            46.89%                               over the 46% bound
+jdet100-p2   ABC 7.4 ns, ACS loop registers 66,782,      not run    not run      ACS without any gate
+             deselected from clockgate      46.35%                               (1,000 enable muxes)
+jdet100-p3   ABC 7.4 ns, loop enables       64,498,      -0.162     -0.320       tree 4.95 ns mean,
+             undone before clockgate        45.94%                  after repair 1.75 ns spread
+jdet100-p4   p3 with the late delay chains  as p3        as p3      +0.039 flow, tree 4.69 ns mean,
+             trimmed (window 0.5 ns)                                 -0.401       0.93 ns spread;
+                                                                     class        res_ready fails
+============ ============================== ============ ========== ============ ==========================
+
+Synthesis target
+----------------
+
+Mapped for 6.0 ns, every class of the grade's RTL kept 1.75 ns or more of
+ideal-clock slack, and the placed design met 10 ns without repair
+(+0.016 ns, ``res_ready`` the worst). The netlist grew to 70,900 cells and
+2.02 mm2, though, and the floorplan check failed::
+
+  FAIL utilization at floorplan 46.89% (45 +- 1)
+
+At 7.4 ns, the room for logic on a routed path, the first run (p2) still
+read 46.35%. The area report by unit showed ``u_acs`` 27% larger than in
+release 1.1, with no clock gate at all and 1,706 ``mux2_1`` against 709:
+yosys ``clockgate`` leaves a module alone when only part of it is selected,
+so deselecting the ACS loop's registers had left the whole unit ungated.
+The loop's enables are now undone with ``dffunmap -ce-only`` before
+``clockgate`` runs over whole modules (p3), which gave 64,498 cells, 39
+gates in the ACS and 45.94% at the floorplan.
+
+Placement of p3
+---------------
+
+::
+
+  Placed timing at ss_100C_1v60 with constraints/jdet100/func.sdc, test pins free
+  tns max -0.934
+  wns max -0.162
+
+The ACS loop was the only failing class (9 endpoints): the metric
+register drives six loads with a 1.1 ns slew from ``sdfxtp_2``, and ABC's
+``or3_2`` and ``or2_2`` in the compare take 1.8 ns. Every other class held
+between +0.02 ns (``res_ready``) and +8.4 ns.
+
+Clock tree of p3 and p4
+-----------------------
+
+One level of gating took the tree from 161 to 111 delay buffers, but the
+insertion stayed at 4.95 ns mean with 1.75 ns spread. The latest registers
+sat behind gates of 16 registers whose clock pin came through eight delay
+buffers (2.9 ns), while the earliest, behind a gate of 896 registers in
+the tables, arrived at 4.26 ns: the builder balanced every branch against a
+latency that it overestimated. The trim of late delay chains
+(``CTS_TRIM_WINDOW`` = 0.5) removed 50 delay buffers in five rounds::
+
+  trim round 1: earliest register 4.221 ns, 72 late delay buffers, 31 removed
+  ...
+  trim round 6: earliest register 4.221 ns, 0 late delay buffers, 0 removed
+
+================== ============ ============ ============
+clock at ss        trial        p3           p4
+================== ============ ============ ============
+least              4.871        4.256        4.256
+mean               5.480        4.945        4.688
+most               6.473        6.009        5.183
+spread             1.602        1.753        0.927
+================== ============ ============ ============
+
+With the tree trimmed, repair after the tree left every internal class
+positive (the ACS loop +0.32 ns, the estimator +0.43 ns), and hold at ff
++0.044 ns. ``res_ready`` failed by 0.40 ns on 40 of its 41 registers: the
+port's first load sat 760 um from the pin at the east edge, so the pin's
+own wire took 0.90 ns with a 1.17 ns slew, and its registers, 0.2 ns ahead
+of the mean, captured 0.59 ns before the reference register launched.
+
+What followed
+-------------
+
+Two changes went into the next placement: the cells of ``u_output`` are
+kept in a region of 230 x 200 um at the east edge, centred on the result
+pins (``PORT_REGIONS``), and gates of more than 64 registers are copied so
+that each copy drives 64 or fewer (``CTS_GATE_MAX_SINKS``), which cuts the
+subtree below the tables' large gates and with it the earliest arrival
+that the trim works down to.
+
+Release 1.0 was rebuilt after each change of a release script
+(flow/layout/cts.tcl, grt.tcl, eco.tcl, floorplan.tcl, flow/synth/synth.tcl):
+its synthesis netlist, 2_1_floorplan.odb, 4_1_cts.odb, 5_3_eco.odb and
+6_final.odb, and release 1.1's 5_3_eco.odb and 6_final.odb, came out byte for
+byte the same at THREADS=8.
