@@ -144,7 +144,8 @@ running-proof:
 # The grade's placement run comes first, because it is the longest with make -j. The releases
 # are frozen: CI runs their benches without coverage and mutants and leaves their layout to
 # make signoff, since the grade runs the same placement scripts.
-test: grade-ci release-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof
+test: grade-ci release-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof \
+    grade-proofs
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
 # and the sign-off run. Every part runs, and the target fails if any of them failed.

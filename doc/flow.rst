@@ -414,3 +414,41 @@ detailed router stops on a pin without access (DRT-1231), that pin's net
 loses its wires and a new session finds the access again and routes it. The release's
 repair stage (flow/layout/eco.tcl) then times the result at three corners
 and repairs it to the release's stage margins.
+
+100 MHz grade
+-------------
+
+The grade ``jdet100`` runs the release's stage rules a second time, in a
+make of its own with the grade's results folder (build/jdet100), sources
+(build/jdet100/src, the release's RTL with eco/soft_signed.patch and
+jdet100/rtl.patch), functional SDC (constraints/jdet100/func.sdc) and
+settings (flow/grade.mk). Every setting below is read by a release script
+with a default that leaves release 1.0 as it is, and a rebuild of release
+1.0 after each change of those scripts gave its databases byte for byte.
+
+========================== ================ ========================= ============================================================
+setting                    release          grade                     effect
+========================== ================ ========================= ============================================================
+``ABC_DELAY_PS``           10000            7400                      synthesis delay target at ss, in ps
+``CLOCK_GATE_DATA_ENABLE`` none             ACS ``best*``, ``rival*`` registers that keep a data enable
+``MARGINS``                flow/margins.tcl flow/jdet100/margins.tcl  stage margins
+``CTS_GATE_MAX_SINKS``     0                64                        gates copied to at most this many registers
+``CTS_TRIM_WINDOW``        0                0.5                       late delay chains taken out after the tree, in ns
+``SRAM_CLOCK_LEAD``        0                0.8                       SRAM clock taken from an earlier tree net, in ns
+``PORT_REGIONS``           none             none                      units kept at their ports (tried, see the run record)
+``THREADS``                8                6                         threads of the layout, so that both layouts run side by side
+========================== ================ ========================= ============================================================
+
+The grade's margin table is release 1.0's scaled by 0.8 after the tree
+(0.36 ns after the tree, 0.56 ns at global route, 0.53 ns as the routed
+repair target), with 0.50 ns kept at placement and 0.05 ns of hold from
+the tree on. The specification derives them (section "100 MHz grade").
+
+``make grade-trial`` and ``make grade-profile`` are the trial of release
+1.1's RTL at 10 ns and its path classes. ``make grade-place``, ``make
+grade-cts`` and ``make grade-layout`` build the grade, ``make grade-bench``
+and ``make grade-early`` judge its sources and placed database, ``make
+grade-floorplan`` compares its outline, pins and feed points with release
+1.1 (``make grade-floorplan-spoiled`` moves a pin and must fail), ``make
+grade-checks`` runs the own checks on its final database, and ``make
+grade-proofs`` the proofs of its surviving mutants.

@@ -80,7 +80,9 @@ grade-profile:
 GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
   MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8 CTS_TRIM_WINDOW=0.5 CTS_GATE_MAX_SINKS=64
 GRADE_DATA_ENABLE := jdet_acs*/w:best* jdet_acs*/w:rival*
-GRADE_PORT_REGIONS := u_output res_* 230 200
+# A region for u_output at the result pins (u_output res_* 230 200) made global placement
+# diverge (GPL-0305) in run jdet100-p5, so none is set
+GRADE_PORT_REGIONS :=
 
 # The grade's layout runs with six threads, so that it can run beside release 1.0's eight in
 # make signoff. Its results repeat exactly at that count only.

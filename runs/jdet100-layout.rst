@@ -22,6 +22,8 @@ jdet100-p3   ABC 7.4 ns, loop enables       64,498,      -0.162     -0.320      
 jdet100-p4   p3 with the late delay chains  as p3        as p3      +0.039 flow, tree 4.69 ns mean,
              trimmed (window 0.5 ns)                                 -0.401       0.93 ns spread;
                                                                      class        res_ready fails
+jdet100-p5   p4 with a region for u_output  as p3        not run    not run      global placement
+             and gates copied to 64                                              diverged (GPL-0305)
 ============ ============================== ============ ========== ============ ==========================
 
 Synthesis target
@@ -91,12 +93,23 @@ of the mean, captured 0.59 ns before the reference register launched.
 What followed
 -------------
 
-Two changes went into the next placement: the cells of ``u_output`` are
-kept in a region of 230 x 200 um at the east edge, centred on the result
-pins (``PORT_REGIONS``), and gates of more than 64 registers are copied so
-that each copy drives 64 or fewer (``CTS_GATE_MAX_SINKS``), which cuts the
-subtree below the tables' large gates and with it the earliest arrival
-that the trim works down to.
+Two changes went into the next placement, ``jdet100-p5``: the cells of
+``u_output`` kept in a region of 230 x 200 um at the east edge, centred on
+the result pins (``PORT_REGIONS``), and gates of more than 64 registers
+copied so that each copy drives 64 or fewer (``CTS_GATE_MAX_SINKS``), which
+cuts the subtree below the tables' large gates and with it the earliest
+arrival that the trim works down to. Global placement of p5 stopped after
+2,040 iterations on the region's group, whose overflow stayed at 1.1458
+while the step grew without bound::
+
+  2040 |   1.1458 |  3.073234e+06 |   +0.00% |  5.42e+30 |  (group_u_output)
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+  invalid step length (Inf or NaN).
+
+The region was dropped, and ``jdet100-p6`` runs the whole layout with the
+gate copies and the trim. The cause of the divergence was not looked into
+further. ``u_output`` takes 17% of the region's area, so density alone does
+not explain it.
 
 Release 1.0 was rebuilt after each change of a release script
 (flow/layout/cts.tcl, grt.tcl, eco.tcl, floorplan.tcl, flow/synth/synth.tcl):

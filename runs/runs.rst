@@ -37,6 +37,10 @@ eco-6             ECO routed   +0.783   0.000   +0.051   n/a        0     48.2%,
 eco-7             ECO routed   +0.784   0.000   +0.051   n/a        0     48.2%, 64,292 cells
 jdet100-trial     placement    -1.447   -354.8  n/a      n/a        n/a   47%, 59,950 cells
 jdet100-trial     clock tree   -0.512   -61.35  +0.043   n/a        n/a   48.1%, 62,674 cells
+jdet100-p1        placement    +0.016   0.000   n/a      n/a        n/a   46.89%, 70,900 cells
+jdet100-p3        placement    -0.162   -0.934  n/a      n/a        n/a   45.94%, 64,498 cells
+jdet100-p3        clock tree   -0.320   -7.197  +0.042   n/a        n/a   48.8%, 67,719 cells
+jdet100-p4        clock tree   -0.401   -12.56  +0.044   n/a        n/a   48.7%, 67,064 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -72,4 +76,7 @@ DRC ran.
 
 Rows named ``jdet100-*`` are the 100 MHz grade, timed at 10.0 ns with constraints/jdet100/func.sdc.
 ``jdet100-trial`` is release 1.1's RTL through release 1.0's flow at that clock (run record
-"100 MHz trial profile").
+"100 MHz trial profile"); the other ``jdet100`` runs are the grade's own RTL and flow (run
+record "100 MHz grade: synthesis, placement and the clock tree"). Their utilization at
+placement is the floorplan check's, and ``jdet100-p4``'s WNS is that of ``res_ready`` with
+the SDC read again after repair, as sign-off reads it.

@@ -53,6 +53,7 @@ are estimates too.
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
 | 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build, the sign-off run repeated after stale 1.0 models were moved out of the build folder (run record "Views with the block's sign-off timing" in runs/) |
 | 1.1 | a85b73b | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database; proofs of mutants 19, 106 and 108 | `SIGNOFF PASS jdet-soft-signed: 32 passed`, and `SIGNOFF PASS jdet: 30 passed` for release 1.0 in a clean clone | `signoff run signoff/jdet-soft-signed.toml --release` on `eco-7`; run record "Signed soft output as a functional ECO" (5804073 on `eco-4` was open on slew, a4cdf87 on `eco-6` on the goal of nets rerouted) |
+| 2.0 (in work) | see below | the 100 MHz grade `jdet100`: release 1.1's function at 10 ns in release 1.1's outline | not signed off: items in signoff/pending | no sign-off run yet |
 
 The layout of 1.0.1 is that of 1.0: rtl/, the constraints and the layout stages are unchanged,
 and make rebuilt 5_3_eco.odb and 6_final.odb byte for byte. A release holds the GDS, the
@@ -108,6 +109,36 @@ and gave `SIGNOFF PASS jdet: 30 passed; not applicable: lock, frozen, levels, fa
 check does not apply in a clone outside the project's own folder. Every committed view, of
 release 1.0 and of 1.1, equals the one that the clone built.
 
+## Release 2.0 in work: the 100 MHz grade `jdet100`
+
+The grade is the same detector closed at 10.0 ns at ss_100C_1v60 for a chip that clocks the
+detector, derotator and decoder from one 100 MHz clock: release 1.1's ports, registers, cycle
+counts and frame format, its outline, pin positions and feed points, with a clock tree of its
+own. Its sources are release 1.1's patched RTL with jdet100/rtl.patch, it is built in
+build/jdet100 by the release's stage rules with the grade's settings (flow/grade.mk;
+doc/flow.rst, "100 MHz grade"), and it is judged by signoff/jdet100.toml with the locked
+limits signoff/jdet100.limits.toml. Its design is the specification's section "100 MHz grade",
+reviewed in doc/design_review.rst (DR-G1 to DR-G13). **The grade is not signed off**: no
+sign-off run of its layout has been made, and signoff/pending lists what is open.
+
+| target | figure | measured | status |
+|---|---|---|---|
+| trial profile | release 1.1 through the release flow at 10 ns, classes by cause | -0.51 ns after the tree and repair, 164 failing endpoints in control into the estimator; tree 5.48 ns mean, 1.60 ns spread (run record "100 MHz trial profile") | done |
+| function at 10 ns | the locked bench unchanged, `+period_ns=10` | 16 of 16 runs pass; latency 11,000, PROC 8,958, burst spacing 8,715 | met |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.9% lines, 96.9% branches; 28 of 30 and 17 of 20; four survivors proved to change no output (`make grade-proofs`), survivor 1 a miss | met |
+| utilization at the floorplan | 45% within a point, in the fixed outline | 45.94% at 64,498 cells (synthesis at 7.4 ns) | met |
+| outline, pins, feed points | those of release 1.1 | equal; the check fails on a moved pin (`make grade-floorplan`, `make grade-floorplan-spoiled`) | met |
+| `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 4.69 ns mean, 0.93 ns spread after the tree (`jdet100-p4`) | open |
+| setup at ss after the tree | not negative | every internal class positive; `res_ready` -0.40 ns on 40 registers (`jdet100-p4`) | open |
+| hold at ff after the tree | not negative | +0.044 ns (`jdet100-p4`) | flow figure |
+| routed layout, views, sign-off | SIGNOFF PASS `jdet100` | the layout `jdet100-p6` was running when these figures were written | open |
+
+Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
+changed takes a setting whose default keeps them, and after each change make rebuilt release
+1.0's synthesis, floorplan, tree, repair and final databases and release 1.1's final database
+byte for byte at eight threads (run record "100 MHz grade: synthesis, placement and the clock
+tree").
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the bit-exact reference model with per-bit
@@ -121,7 +152,8 @@ incrementally to zero markers. The design review's thirteen cases each have thei
 (doc/design_review.rst). The integration notes (doc/integration.rst) and the flow baseline
 (doc/flow.rst) go with the views.
 
-Neither release has anything pending. What remains weak:
+Neither release 1.0 nor 1.1 has anything pending; the rows in signoff/pending are the
+grade's. What remains weak:
 
 - Hold at ff has 46 ps beyond the 50 ps uncertainty by sign-off, 4 ps under the routed
   stage's 0.05 ns target, which the flow's own extraction read as met.
@@ -176,12 +208,14 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, run by CI: model self-test, the proofs, `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 and of the ECO (`make eco-bench`), the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its spoiled copies; CI runs it as `make -j3 test THREADS=4` (19 min 42 s in a fresh clone with an empty HOME, rc 0, on commit 6314525) |
-| `make signoff` | the whole block from a clean checkout to GDS and views, the release 1.1 ECO and its views, the flow's own checks on both databases and both sign-off runs (`jdet` and `jdet-soft-signed`); `SIGNOFF_FLAGS=--record` or `--release` pass on. From an empty build folder at eight threads it took 5,254 s in `signoff-clean`; it varies with the machine, and a rerun on another machine of the same kind took 2 h 44 min |
+| `make test` | the landing checks, run by CI: model self-test, the release proofs and the grade's proofs, `signoff run --only lock,design,bench,coverage,mutants` of the grade (`make grade-bench`), `--only lock,design,bench` of releases 1.0 and 1.1 (`make release-bench`), the grade's flow through placement with the floorplan and scan check and its spoiled copies, `signoff run --early` on the grade's placed database, and the grade's floorplan check against release 1.1; CI runs it as `make -j3 test THREADS=4`. The releases are frozen, so their coverage, mutants and placement left CI for the grade's; the grade's synthesis (8 min) and global placement (17 min at six threads) take CI past the 20-minute aim |
+| `make signoff` | releases 1.0 and 1.1 from a clean checkout to GDS and views beside the grade's layout (two makes side by side, eight and six threads), the own checks of all three, and the three sign-off runs (`jdet`, `jdet-soft-signed`, `jdet100`); `SIGNOFF_FLAGS=--record` or `--release` pass on. Before the grade, from an empty build folder at eight threads it took 5,254 s in `signoff-clean`; with the grade it has not been run |
 | `make synth`, `make place`, `make cts`, `make grt`, `make drt` | synthesis and the layout stages, each restarting from the stage whose inputs changed |
 | `make final gds` | extraction, repair on the routed database, final database, netlists and timing report, and the GDS |
 | `make views`, `make check-views` | abstract LEF, Liberty models, flat SDC of each mode, and their read-back against flat timing with the sign-off derates |
 | `make eco-sources`, `make eco-layout`, `make eco-views` | release 1.1: the patched RTL and bench, and the ECO on the release database in build/jdet-soft-signed (synthesis, cones, cone copy, repair, final database, GDS) and its views |
+| `make grade-trial`, `make grade-profile` | the 100 MHz trial (release 1.1's RTL through the release flow at 10 ns) and its path classes against 80 MHz |
+| `make grade-place`, `make grade-cts`, `make grade-layout`, `make grade-bench`, `make grade-early`, `make grade-floorplan`, `make grade-checks`, `make grade-proofs` | the grade in build/jdet100: layout stages, bench with coverage and mutants, early sign-off, floorplan check against release 1.1, own checks and proofs |
 | `make eco-bench` | `signoff run --only lock,design,bench,coverage,mutants` of the ECO's configuration (in `make test`) |
 | `make eco-scan-shift`, `make eco-xcheck`, `make eco-block-report`, `make eco-check-views`, `make eco-paths` | the flow's own checks on the ECO's database, and its worst paths through the new logic at each corner |
 | `make integration-trial` | the abstract routed in a wrapper die and timed through the models (not in CI or `make signoff`) |
@@ -202,10 +236,11 @@ Tcl, GNU make, Python 3 with NumPy, ImageMagick for the picture, and the sky130A
 | tb/ | top-level testbench |
 | model/ | bit-exact Python reference model and vector generator |
 | eco/ | release 1.1: patches of the RTL and the bench, and the design file of the patched sources |
+| jdet100/ | the 100 MHz grade: its RTL patch and design file |
 | tests/cases/ | test vectors written by the model |
 | tests/gate/ | gate-level scan shift and reset testbenches |
 | tests/formal/ | proofs of the estimator's constant product bits and of the mutants that change no output |
-| constraints/ | SDC for the `func` and `shift` modes |
+| constraints/ | SDC for the `func` and `shift` modes, and the grade's `func` SDC in constraints/jdet100 |
 | flow/ | technology set-up, synthesis and layout scripts, one per stage, and their make rules |
 | scripts/ | the floorplan and scan check, and the timing checks |
 | signoff/ | sign-off configuration and the specification's locked limits |
