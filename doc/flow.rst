@@ -422,10 +422,6 @@ The grade ``jdet100`` runs the release's stage rules a second time, in a
 make of its own with the grade's results folder (build/jdet100), sources
 (build/jdet100/src, the release's RTL with eco/soft_signed.patch and
 jdet100/rtl.patch), functional SDC (constraints/jdet100/func.sdc) and
-settings (flow/grade.mk). Every setting below is read by a release script
-with a default that leaves release 1.0 as it is, and a rebuild of release
-1.0 after each change of those scripts gave its databases byte for byte.
-
 ========================== ================ ========================= ============================================================
 setting                    release          grade                     effect
 ========================== ================ ========================= ============================================================
@@ -435,6 +431,7 @@ setting                    release          grade                     effect
 ``CTS_GATE_MAX_SINKS``     0                64                        gates copied to at most this many registers
 ``CTS_TRIM_WINDOW``        0                0.5                       late delay chains taken out after the tree, in ns
 ``SRAM_CLOCK_LEAD``        0                0.8                       SRAM clock taken from an earlier tree net, in ns
+``PORT_BUFFERS``           none             ``res_ready``             inputs given a ``buf_8`` at their pin
 ``PORT_REGIONS``           none             none                      units kept at their ports (tried, see the run record)
 ``THREADS``                8                6                         threads of the layout, so that both layouts run side by side
 ========================== ================ ========================= ============================================================

@@ -468,3 +468,26 @@ from a checkout with ``make signoff``. From an empty build folder at eight
 threads it took 5,254 s in the run ``signoff-clean``. The time varies with
 the machine: the same run on another machine of the same kind took 2 h
 44 min, with detailed route at 1,662 s against 941 s.
+
+100 MHz grade
+-------------
+
+The grade ``jdet100`` takes the place of release 1.1 in the chip's
+floorplan without change: the same outline (2,679.04 x 1,675.52 um), every
+pin on the same layer and at the same position, and the same supply feed
+points, which ``make grade-floorplan`` compares with release 1.1's abstract
+and sign-off configuration. Its ports, registers and port budgets (5.0,
+6.25, 11 and 20 ns) are those of release 1.1, and ``clk_core`` runs at
+10.0 ns.
+
+The grade's clock tree is its own, so the chip balances the derotator's,
+the decoder's and the fabric's clocks to the grade's mean arrival and not to
+release 1.1's. The grade is not yet routed and signed off, so no figure for
+that balance is given here. After its tree, with placement parasitics
+(layout ``jdet100-p4``), ``clk_core`` arrived at 4.69 ns mean at ss (4.26
+to 5.18 ns) and 1.68 ns mean at ff (1.50 to 1.85 ns), against 5.82 ns and
+2.12 ns for release 1.1. These figures show the size of the change, about
+1.1 ns at ss and 0.4 ns at ff, and must not be used to balance the chip:
+the table for that comes from the grade's block report on its final
+database, with its port slacks, power and IR drop, once the grade is signed
+off.

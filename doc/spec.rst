@@ -1027,8 +1027,10 @@ Left to the placer, the registers that ``res_ready`` selects for sat 500 um
 from the pin, and the pin's own wire took 0.9 ns of its 2.4 ns. The flow can
 keep a unit's cells in a region against the edge of its ports
 (``PORT_REGIONS``), but with ``jdet_output`` in a region of 230 x 200 um at
-the result pins, global placement diverged (GPL-0305), so the grade sets no
-region yet and ``res_ready`` stays open. The die, the core, the macro rows and orientations, the channels, the pin
+the result pins, global placement diverged (GPL-0305). The grade sets no
+region and gives ``res_ready`` a ``buf_8`` at its pin instead
+(``PORT_BUFFERS``), which drives that wire, so the neighbour's ``buf_2`` sees
+only the pin. After the tree ``res_ready`` then kept +0.38 ns. The die, the core, the macro rows and orientations, the channels, the pin
 positions and the power grid are those of release 1.0 and 1.1, built by the
 same scripts. The trial showed no read or write path that is long because of
 distance: the SRAM address, data and enable paths kept 2.3 ns after the tree

@@ -24,6 +24,9 @@ jdet100-p4   p3 with the late delay chains  as p3        as p3      +0.039 flow,
                                                                      class        res_ready fails
 jdet100-p5   p4 with a region for u_output  as p3        not run    not run      global placement
              and gates copied to 64                                              diverged (GPL-0305)
+jdet100-p6   p4 with gates copied to 64     as p3        as p3      +0.351       tree 4.77 ns mean,
+             and a buffer at res_ready's                                         1.04 ns spread; every
+             pin                                                                 class positive
 ============ ============================== ============ ========== ============ ==========================
 
 Synthesis target
@@ -106,10 +109,35 @@ while the step grew without bound::
   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
   invalid step length (Inf or NaN).
 
-The region was dropped, and ``jdet100-p6`` runs the whole layout with the
-gate copies and the trim. The cause of the divergence was not looked into
-further. ``u_output`` takes 17% of the region's area, so density alone does
-not explain it.
+The region was dropped. ``jdet100-p6`` keeps the gate copies and the trim
+and gives ``res_ready`` a ``buf_8`` at its pin instead (``PORT_BUFFERS``),
+which drives the 760 um of wire in place of the neighbour's ``buf_2``. The
+cause of the divergence was not looked into further. ``u_output`` takes 17%
+of the region's area, so density alone does not explain it.
+
+Tree of p6
+----------
+
+Global placement at six threads gave a database byte for byte equal to
+p3's at eight, so p6 starts its tree from p3's placement, and the tree
+stage gave the same database at four and at six threads::
+
+  buffer of res_ready at 2658.9 815.0 um
+  clock gate copies: 78
+  trim round 1: earliest register 4.308 ns, 59 late delay buffers, 44 removed
+  trim round 2: earliest register 4.308 ns, 9 late delay buffers, 9 removed
+  repaired ss_100C_1v60 setup: worst 0.351 ns, total negative 0.000 ns
+  repaired ff_n40C_1v95 hold: worst 0.042 ns, total negative 0.000 ns
+
+Every class now keeps its stage margin of 0.36 ns or close to it after the
+tree, with the SDC read again: ``res_ready`` +0.377 ns (p4: -0.401), the
+sample port +0.550, the estimator +0.351, control +0.370, the ACS loop
++0.428, traceback +0.424, and hold at ff +0.042 ns at worst. The copies did
+not bring the earliest arrival down (4.31 ns against 4.26 ns), so the tree
+keeps 4.77 ns mean at ss with 1.04 ns spread, short of the grade's 4.0 and
+1.0 ns. The root's own path, the clock pin's ``clkbuf_16`` and the wire to
+the middle of the die, takes 0.63 ns, and three levels above the gates
+another 1.1 ns. The insertion target stays open.
 
 Release 1.0 was rebuilt after each change of a release script
 (flow/layout/cts.tcl, grt.tcl, eco.tcl, floorplan.tcl, flow/synth/synth.tcl):

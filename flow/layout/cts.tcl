@@ -30,6 +30,23 @@ foreach port {clk_core hclk} {
   }
 }
 
+# Input buffers at the pin
+# PORT_BUFFERS (none by default) names inputs that get a buf_8 at their pin, which drives the
+# wire into the block. On the 100 MHz grade the res_ready pin drove 760 um of wire to its first
+# cell itself, 0.90 ns with a 1.17 ns slew at ss through the neighbour's buf_2, out of the
+# 2.4 ns that its budget leaves inside the block.
+if {[info exists ::env(PORT_BUFFERS)] && $::env(PORT_BUFFERS) ne ""} {
+  foreach port $::env(PORT_BUFFERS) {
+    set box [[lindex [[find_port $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [um 10]), [$core xMax] - [um 10])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [um 10]), [$core yMax] - [um 10])}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $port -location [list [dbu $x] [dbu $y]] \
+      -buffer_name portbuf_$port -net_name ${port}_buffered
+    puts [format "buffer of %s at %.1f %.1f um" $port [dbu $x] [dbu $y]]
+  }
+}
+
 # Clock gate size
 # The wrapper and synthesis give every gate the smallest sdlclkp. A gate of a whole unit then
 # drove the root of its own tree with a slew near 1 ns at ss, over the 0.6 ns limit. Every gate
