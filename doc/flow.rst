@@ -430,6 +430,7 @@ setting                    release          grade                     effect
 ``MARGINS``                flow/margins.tcl flow/jdet100/margins.tcl  stage margins
 ``CTS_GATE_MAX_SINKS``     0                64                        gates copied to at most this many registers
 ``CTS_TRIM_WINDOW``        0                0.5                       late delay chains taken out after the tree, in ns
+``CTS_TRIM_FLOOR``         0                3.3                       arrival that the trim counts from in place of the earliest, in ns
 ``SRAM_CLOCK_LEAD``        0                0.8                       SRAM clock taken from an earlier tree net, in ns
 ``PORT_BUFFERS``           none             ``res_ready``             inputs given a ``buf_8`` at their pin
 ``PORT_REGIONS``           none             none                      units kept at their ports (tried, see the run record)

@@ -922,9 +922,13 @@ hundred registers got three levels of its own. Two steps of the tree stage
 take care of that. Before the tree is built, a gate with more than 64
 registers is copied, with the same inputs, until each copy drives at most 64
 registers grouped by place (``CTS_GATE_MAX_SINKS``). After it is built, any
-delay buffer whose registers all arrive more than 0.5 ns after the earliest
-register is taken out, the highest of a chain first, in rounds until none is
-left (``CTS_TRIM_WINDOW``).
+delay buffer whose registers all arrive more than 0.5 ns after 3.3 ns, the
+planned insertion below, is taken out, the highest of a chain first, in
+rounds until none is left (``CTS_TRIM_WINDOW`` and ``CTS_TRIM_FLOOR``). On
+the grade's placement that gave 3.99 ns mean at ss, with 9,752 of the 9,812
+register clock pins between 3.5 and 4.7 ns and the 60 survivor word
+registers of the traceback at 5.15 ns, so the spread target of 1.0 ns is
+not met yet.
 
 The insertion delay at ss is planned as 0.6 ns for the clock pin's
 ``clkbuf_16`` and the wire into the die, about 1.6 ns for four levels of

@@ -78,7 +78,7 @@ grade-profile:
 # the utilization bound of 46%, and mapped for 7.4 ns it takes 45.9%. The ACS registers whose
 # enable is the loop's compare keep a data enable.
 GRADE_SETTINGS := RESULTS_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl SDC_FUNC=$(GRADE_SDC_FUNC) SDC_FLOW=$(GRADE_SDC_FUNC) \
-  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8 CTS_TRIM_WINDOW=0.5 CTS_GATE_MAX_SINKS=64 PORT_BUFFERS=res_ready
+  MARGINS=flow/jdet100/margins.tcl ABC_DELAY_PS=7400 SRAM_CLOCK_LEAD=0.8 CTS_TRIM_WINDOW=0.5 CTS_TRIM_FLOOR=3.3 CTS_GATE_MAX_SINKS=64 PORT_BUFFERS=res_ready
 GRADE_DATA_ENABLE := jdet_acs*/w:best* jdet_acs*/w:rival*
 # A region for u_output at the result pins (u_output res_* 230 200) made global placement
 # diverge (GPL-0305) in run jdet100-p5, so none is set

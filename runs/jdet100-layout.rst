@@ -27,6 +27,8 @@ jdet100-p5   p4 with a region for u_output  as p3        not run    not run     
 jdet100-p6   p4 with gates copied to 64     as p3        as p3      +0.351       tree 4.77 ns mean,
              and a buffer at res_ready's                                         1.04 ns spread; every
              pin                                                                 class positive
+jdet100-p8   p6 with the trim measured from as p3        as p3      +0.373       tree 3.99 ns mean,
+             a floor of 3.3 ns                                                   1.56 ns spread
 ============ ============================== ============ ========== ============ ==========================
 
 Synthesis target
@@ -138,6 +140,42 @@ keeps 4.77 ns mean at ss with 1.04 ns spread, short of the grade's 4.0 and
 1.0 ns. The root's own path, the clock pin's ``clkbuf_16`` and the wire to
 the middle of the die, takes 0.63 ns, and three levels above the gates
 another 1.1 ns. The insertion target stays open.
+
+Tree of p8
+----------
+
+The trim measured lateness from the earliest register, so the branches
+that hold the earliest registers kept their own delay buffers, and those
+set the mean. ``jdet100-p8`` measures it from a floor of 3.3 ns instead
+(``CTS_TRIM_FLOOR``), the insertion that the specification plans for one
+level of gating, so that every delay buffer whose registers all arrive
+later than 3.8 ns goes. The tree stage, tried on p6's placement at four
+threads, took out 116 delay buffers in six rounds::
+
+  trim round 1: earliest register 4.308 ns, 120 late delay buffers, 60 removed
+  trim round 4: earliest register 3.548 ns, 11 late delay buffers, 6 removed
+  trim round 7: earliest register 3.548 ns, 0 late delay buffers, 0 removed
+  repaired ss_100C_1v60 setup: worst 0.373 ns, total negative 0.000 ns
+  repaired ff_n40C_1v95 hold: worst 0.044 ns, total negative 0.000 ns
+
+================== ============ ============ ============
+clock at ss        trial        p6           p8
+================== ============ ============ ============
+least              4.871        4.308        3.595
+mean               5.480        4.771        3.990
+most               6.473        5.413        5.154
+spread             1.602        1.044        1.559
+================== ============ ============ ============
+
+The mean meets the grade's 4.0 ns, and every class keeps +0.37 ns or more
+(``res_ready`` +0.62 ns, the result outputs +0.38 ns). The spread does not.
+Of the 9,812 register clock pins, 9,752 lie between 3.5 and 4.7 ns, and 60,
+the survivor word registers ``u_traceback.sv_word``, arrive at 5.15 ns on a
+branch without delay buffers, which the trim cannot shorten. A late clock
+there gives the half-cycle read more time, and the traceback's own paths
+from those registers kept +0.62 ns, but the spread target of 1.0 ns is
+missed by 0.56 ns, and by 0.1 ns without them. Why that branch is late was
+not found in this session.
 
 Release 1.0 was rebuilt after each change of a release script
 (flow/layout/cts.tcl, grt.tcl, eco.tcl, floorplan.tcl, flow/synth/synth.tcl):

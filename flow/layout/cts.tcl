@@ -361,7 +361,9 @@ dict for {inst root} $sram_roots {
 # it overestimates: on the 100 MHz grade's first tree eight of them (2.9 ns) stood in front of
 # gates of 16 registers, which ended 1.7 ns after the earliest registers. In each round every
 # delay buffer whose registers all arrive more than the window after the earliest register of
-# the clock is removed, the highest of a chain first, until none is left.
+# the clock is removed, the highest of a chain first, until none is left. CTS_TRIM_FLOOR (ns),
+# where set, takes the place of the earliest register, so that the branches that hold the
+# earliest registers lose their delay buffers too.
 proc cone_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -383,6 +385,7 @@ proc cone_pins {net} {
 
 if {[info exists ::env(CTS_TRIM_WINDOW)] && $::env(CTS_TRIM_WINDOW) > 0} {
   set window $::env(CTS_TRIM_WINDOW)
+  set floor [expr {[info exists ::env(CTS_TRIM_FLOOR)] ? $::env(CTS_TRIM_FLOOR) : 0.0}]
   for {set round 1} {$round <= 20} {incr round} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk_core] name pins means
@@ -403,7 +406,7 @@ if {[info exists ::env(CTS_TRIM_WINDOW)] && $::env(CTS_TRIM_WINDOW) > 0} {
           lappend arrivals [dict get $times $pin]
         }
       }
-      if {[llength $arrivals] > 0 && [tcl::mathfunc::min {*}$arrivals] > $earliest + $window} {
+      if {[llength $arrivals] > 0 && [tcl::mathfunc::min {*}$arrivals] > ($floor > 0 ? $floor : $earliest) + $window} {
         lappend late $inst
       }
     }

@@ -128,9 +128,9 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.9% lines, 96.9% branches; 28 of 30 and 17 of 20; four survivors proved to change no output (`make grade-proofs`), survivor 1 a miss | met |
 | utilization at the floorplan | 45% within a point, in the fixed outline | 45.94% at 64,498 cells (synthesis at 7.4 ns) | met |
 | outline, pins, feed points | those of release 1.1 | equal; the check fails on a moved pin (`make grade-floorplan`, `make grade-floorplan-spoiled`) | met |
-| `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 4.77 ns mean, 1.04 ns spread after the tree (`jdet100-p6`), from 5.48 and 1.60 in the trial | open |
-| setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.35 ns or more, `res_ready` +0.38 ns (`jdet100-p6`; trial -0.51 ns) | flow figure |
-| hold at ff after the tree | not negative | +0.042 ns (`jdet100-p6`) | flow figure |
+| `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 3.99 ns mean; spread 1.56 ns, of which 60 registers at 5.15 ns and the other 9,752 within 1.2 ns (`jdet100-p8` after the tree; trial 5.48 and 1.60) | mean met, spread open |
+| setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.37 ns or more, `res_ready` +0.62 ns (`jdet100-p8`; trial -0.51 ns) | flow figure |
+| hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
 | routed layout, views, sign-off | SIGNOFF PASS `jdet100` | the layout `jdet100-p6` was in routing when these figures were written | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
