@@ -63,23 +63,38 @@ puts "clock gates made sdlclkp_4: $resized"
 # Clone of large clock gates
 # CTS_GATE_MAX_SINKS (none by default) splits the registers of a gate with more than that many
 # into groups by place, each behind a copy of the gate with the same inputs. A gate of several
-# hundred registers gets a subtree of three levels below it, 1.4 ns at ss on the 100 MHz
-# grade's first tree, which set the earliest arrival that the rest of the tree is trimmed to.
-proc sink_centre {iterm} {
+# hundred registers got a subtree of three levels below it, 1.4 ns at ss on the 100 MHz grade's
+# first tree.
+proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A group of clock pins onto a new driver's net, with the driver placed at their centre
+proc hang_group {group net driver} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $driver setPlacementStatus PLACED
 }
 
 proc split_by_place {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
   }
-  set xs [lmap iterm $iterms {lindex [sink_centre $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [sink_centre $iterm] 1}]
+  set xs [lmap iterm $iterms {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [sink_centre $a] $axis] - [lindex [sink_centre $b] $axis]}
+    expr {[lindex [pin_centre $a] $axis] - [lindex [pin_centre $b] $axis]}
   }} $axis] $iterms]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
@@ -111,17 +126,7 @@ if {[info exists ::env(CTS_GATE_MAX_SINKS)] && $::env(CTS_GATE_MAX_SINKS) > 0} {
       set net [odb::dbNet_create $block ${name}_gclk]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [sink_centre $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $copy setPlacementStatus PLACED
+      hang_group $group $net $copy
       incr cloned
     }
   }
@@ -190,11 +195,6 @@ proc clock_leaves {root} {
     set nets $next
   }
   return $leaves
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc net_driver {net} {
@@ -642,17 +642,7 @@ foreach net [$block getNets] {
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $leaf
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [pin_centre $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    hang_group $group $leaf $buffer
   }
 }
 puts "groups of wide leaves given a buffer of their own: $split"

@@ -35,3 +35,30 @@ proc run_pdr {work limit} {
   file delete -force $work
   return $result
 }
+
+# Proof of the assertions in an edited copy of one module: the copy is read alone, its outputs
+# are dropped to leave only the cone of the assertions, undriven signals become free inputs, and
+# PDR must prove it. $label names the proof in its messages, $failure says what a counterexample
+# shows.
+proc prove_module_copy {label module copy failure} {
+  set work /tmp/[string map {" " _} $label]_[pid]
+  file mkdir $work
+  write_text $work/$module.sv $copy
+  yosys read_slang --no-implicit-memories $work/$module.sv --top $module
+  file delete $work/$module.sv
+  yosys proc
+  yosys flatten
+  yosys delete -output
+  yosys opt_clean
+  yosys clk2fflogic
+  yosys setundef -undriven -anyseq
+  yosys opt -fast -keepdc
+  set result [run_pdr $work 600]
+  puts "$label: [lindex [split [string trim $result] \n] end]"
+  if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
+    error "$label: $failure, in frame $frame"
+  }
+  if {![regexp {Property proved} $result]} {
+    error "$label: the proof did not finish"
+  }
+}

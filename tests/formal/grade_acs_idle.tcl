@@ -56,26 +56,4 @@ $claim
 endmodule"
 set copy [replace_once $source "endmodule" $checks]
 
-set work /tmp/grade_acs_idle_[pid]
-file mkdir $work
-write_text $work/jdet_acs.sv $copy
-
-yosys read_slang --no-implicit-memories $work/jdet_acs.sv --top jdet_acs
-file delete $work/jdet_acs.sv
-
-# Outputs are dropped to leave only the cone of the assertions.
-yosys proc
-yosys flatten
-yosys delete -output
-yosys opt_clean
-yosys clk2fflogic
-yosys setundef -undriven -anyseq
-yosys opt -fast -keepdc
-set result [run_pdr $work 600]
-puts "grade acs idle: [lindex [split [string trim $result] \n] end]"
-if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
-  error "grade acs idle: the changed register differs where it is read, in frame $frame"
-}
-if {![regexp {Property proved} $result]} {
-  error "grade acs idle: the proof did not finish"
-}
+prove_module_copy "grade acs idle" jdet_acs $copy "the changed register differs where it is read"

@@ -74,27 +74,5 @@ set claim "
 endmodule"
 set copy [replace_once $source "endmodule" $claim]
 
-set work /tmp/grade_ctrl_read_[pid]
-file mkdir $work
-write_text $work/jdet_ctrl.sv $copy
-
-yosys read_slang --no-implicit-memories $work/jdet_ctrl.sv --top jdet_ctrl
-file delete $work/jdet_ctrl.sv
-
-# Outputs are dropped to leave only the cone of the assertions. The stray data of a read that
-# only the mutant makes is undriven and becomes a free input.
-yosys proc
-yosys flatten
-yosys delete -output
-yosys opt_clean
-yosys clk2fflogic
-yosys setundef -undriven -anyseq
-yosys opt -fast -keepdc
-set result [run_pdr $work 600]
-puts "grade ctrl read: [lindex [split [string trim $result] \n] end]"
-if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
-  error "grade ctrl read: the copy's proc_rdata differs after a read of the burst, in frame $frame"
-}
-if {![regexp {Property proved} $result]} {
-  error "grade ctrl read: the proof did not finish"
-}
+# The stray data of a read that only the mutant makes is undriven and becomes a free input.
+prove_module_copy "grade ctrl read" jdet_ctrl $copy "the copy's proc_rdata differs after a read of the burst"

@@ -48,26 +48,4 @@ set claim "
 endmodule"
 set copy [replace_once $source "endmodule" $claim]
 
-set work /tmp/grade_ctrl_shift_[pid]
-file mkdir $work
-write_text $work/jdet_ctrl.sv $copy
-
-yosys read_slang --no-implicit-memories $work/jdet_ctrl.sv --top jdet_ctrl
-file delete $work/jdet_ctrl.sv
-
-# Outputs are dropped to leave only the cone of the assertions.
-yosys proc
-yosys flatten
-yosys delete -output
-yosys opt_clean
-yosys clk2fflogic
-yosys setundef -undriven -anyseq
-yosys opt -fast -keepdc
-set result [run_pdr $work 600]
-puts "grade ctrl shift: [lindex [split [string trim $result] \n] end]"
-if {[regexp {was asserted in frame (\d+)} $result -> frame]} {
-  error "grade ctrl shift: the copy of in_shift differs while it is read, in frame $frame"
-}
-if {![regexp {Property proved} $result]} {
-  error "grade ctrl shift: the proof did not finish"
-}
+prove_module_copy "grade ctrl shift" jdet_ctrl $copy "the copy of in_shift differs while it is read"
