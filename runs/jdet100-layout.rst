@@ -182,3 +182,32 @@ Release 1.0 was rebuilt after each change of a release script
 its synthesis netlist, 2_1_floorplan.odb, 4_1_cts.odb, 5_3_eco.odb and
 6_final.odb, and release 1.1's 5_3_eco.odb and 6_final.odb, came out byte for
 byte the same at THREADS=8.
+
+Routing of p6
+-------------
+
+The layout of p6 (settings of commit 7fb030c) went on through global and
+detailed routing. Global routing ended with no overflow and +0.307 ns at ss
+after its repair (its target of 0.56 ns was not reached), and hold at ff
++0.013 ns. Detailed routing took 1,800 s at six threads and left no router
+marker and no antenna net. With the extraction of the three corners the
+routed database read::
+
+  pass 1 ss_100C_1v60 setup: worst 0.240 ns, total negative 0.000 ns
+  pass 1 tt_025C_1v80 hold: worst 0.014 ns, total negative 0.000 ns
+  pass 1 ff_n40C_1v95 hold: worst -0.006 ns, total negative -0.015 ns
+
+The repair stage on the routed database then stopped in its first setup
+round, on the net between ``res_ready``'s inverter and its loads::
+
+  [WARNING RSZ-0075] makeBufferedNet failed for driver u_output._54429_/X
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_output._54090_/Y'
+  and net '_45987_' at grid (2135550, 1079850): found route to 1 pins, expected 4
+
+So the grade has no final database yet. Its 33 endpoints under the routed
+repair target of 0.53 ns are the result registers behind ``res_ready``, and
+hold at ff misses by 6 ps. The cause of RSZ-0074 (an incremental global
+route that reaches one of the net's four pins after the tree stage's port
+buffer and repair had rebuilt that net) was not looked into in this
+session. ``jdet100-p8`` (the committed settings, with the trim floor) was in
+global routing at the same time.

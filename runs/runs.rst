@@ -42,6 +42,8 @@ jdet100-p3        placement    -0.162   -0.934  n/a      n/a        n/a   45.94%
 jdet100-p3        clock tree   -0.320   -7.197  +0.042   n/a        n/a   48.8%, 67,719 cells
 jdet100-p4        clock tree   -0.401   -12.56  +0.044   n/a        n/a   48.7%, 67,064 cells
 jdet100-p6        clock tree   +0.351   0.000   +0.042   n/a        n/a   48.8%, 67,288 cells
+jdet100-p6        global route +0.307   0.000   +0.013   0          n/a   49.2%, 70,647 cells
+jdet100-p6        routed       +0.240   0.000   -0.006   0          n/a   router markers 0; repair stopped (RSZ-0074)
 jdet100-p8        clock tree   +0.373   0.000   +0.044   n/a        n/a   tree trial on p6's placement
 ================= ============ ======== ======= ======== ========== ===== ==================
 

@@ -7,7 +7,9 @@ both halves of the burst on eight lanes, and hands hard decisions with a 6-bit r
 each bit to the channel decoder exactly 11,000 core cycles after the burst's last sample. It is
 one flat block in sky130 (sky130_fd_sc_hd and seven sky130_sram_1kbyte_1rw1r_32x256_8 macros)
 at 80 MHz, with an AHB-Lite slave on a 40 MHz bus clock. The block has no hierarchy in the
-layout: `jdet` is the only level, so there is no timing across levels to script.
+layout: `jdet` is the only level, so there is no timing across levels to script. A 100 MHz
+grade of the same block, `jdet100`, is in work as release 2.0 and is not signed off yet
+(section "Release 2.0 in work").
 
 <img src="runs/layout.png" width="480" alt="routed layout">
 
@@ -131,7 +133,8 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 3.99 ns mean; spread 1.56 ns, of which 60 registers at 5.15 ns and the other 9,752 within 1.2 ns (`jdet100-p8` after the tree; trial 5.48 and 1.60) | mean met, spread open |
 | setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.37 ns or more, `res_ready` +0.62 ns (`jdet100-p8`; trial -0.51 ns) | flow figure |
 | hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
-| routed layout, views, sign-off | SIGNOFF PASS `jdet100` | the layout `jdet100-p6` was in routing when these figures were written | open |
+| routed layout | no marker; setup and hold not negative | `jdet100-p6`: 0 router markers, 0 antenna nets; setup +0.240 ns at ss, hold -0.006 ns at ff with extraction; the routed-database repair stopped with RSZ-0074 on `res_ready`'s net, so there is no final database | open |
+| views, sign-off | SIGNOFF PASS `jdet100` | no final database, no views, no sign-off run | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
 changed takes a setting whose default keeps them, and after each change make rebuilt release
