@@ -209,5 +209,26 @@ repair target of 0.53 ns are the result registers behind ``res_ready``, and
 hold at ff misses by 6 ps. The cause of RSZ-0074 (an incremental global
 route that reaches one of the net's four pins after the tree stage's port
 buffer and repair had rebuilt that net) was not looked into in this
-session. ``jdet100-p8`` (the committed settings, with the trim floor) was in
-global routing at the same time.
+session.
+
+Layout of p8
+------------
+
+``jdet100-p8`` is the committed flow: p6's placement (global placement came
+out byte for byte the same again), the tree trimmed from the 3.3 ns floor,
+and the routing and repair stages, built in build/jdet100-p8 with ``make
+grade-layout GRADE_DIR=build/jdet100-p8``. Global routing ended with no
+overflow, detailed routing took 1,057 s with no marker, and the repair on
+the routed database did not meet RSZ-0074 and took 747 s. The final report,
+with the extraction of the three corners::
+
+  extracted ss_100C_1v60 setup: worst 0.558 ns, total negative 0.000 ns
+  extracted tt_025C_1v80 hold: worst 0.051 ns, total negative 0.000 ns
+  extracted ff_n40C_1v95 hold: worst 0.050 ns, total negative 0.000 ns
+  final: 70704 cells, utilization 49.1%, 200729 filler and decap cells apart
+  clk_core ss_100C_1v60: 9812 registers, insertion mean 3.973, least 3.587, most 5.025, spread 1.438 ns
+  clk_core ss_100C_1v60: 105 port registers, worst offset 0.361 ns (bound 0.500) at u_output.res_last_reg
+
+Setup at ss keeps the routed repair target of 0.53 ns, hold is met at every
+corner, and the mean insertion meets the grade's 4.0 ns. The spread does
+not meet 1.0 ns.

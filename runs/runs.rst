@@ -45,6 +45,7 @@ jdet100-p6        clock tree   +0.351   0.000   +0.042   n/a        n/a   48.8%,
 jdet100-p6        global route +0.307   0.000   +0.013   0          n/a   49.2%, 70,647 cells
 jdet100-p6        routed       +0.240   0.000   -0.006   0          n/a   router markers 0; repair stopped (RSZ-0074)
 jdet100-p8        clock tree   +0.373   0.000   +0.044   n/a        n/a   tree trial on p6's placement
+jdet100-p8        routed       +0.558   0.000   +0.050   0          n/a   49.1%, 70,704 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95

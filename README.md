@@ -130,11 +130,11 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | coverage, mutants | 90% lines and branches; 85% and 70% | 98.9% lines, 96.9% branches; 28 of 30 and 17 of 20; four survivors proved to change no output (`make grade-proofs`), survivor 1 a miss | met |
 | utilization at the floorplan | 45% within a point, in the fixed outline | 45.94% at 64,498 cells (synthesis at 7.4 ns) | met |
 | outline, pins, feed points | those of release 1.1 | equal; the check fails on a moved pin (`make grade-floorplan`, `make grade-floorplan-spoiled`) | met |
-| `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 3.99 ns mean; spread 1.56 ns, of which 60 registers at 5.15 ns and the other 9,752 within 1.2 ns (`jdet100-p8` after the tree; trial 5.48 and 1.60) | mean met, spread open |
+| `clk_core` tree at ss | at most 4.0 ns mean, 1.0 ns spread | 3.97 ns mean, 1.44 ns spread on the final database `jdet100-p8` (3.99 and 1.56 after the tree; trial 5.48 and 1.60) | mean met, spread open |
 | setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.37 ns or more, `res_ready` +0.62 ns (`jdet100-p8`; trial -0.51 ns) | flow figure |
 | hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
-| routed layout | no marker; setup and hold not negative | `jdet100-p6`: 0 router markers, 0 antenna nets; setup +0.240 ns at ss, hold -0.006 ns at ff with extraction; the routed-database repair stopped with RSZ-0074 on `res_ready`'s net, so there is no final database | open |
-| views, sign-off | SIGNOFF PASS `jdet100` | no final database, no views, no sign-off run | open |
+| routed layout | no marker; setup and hold not negative | `jdet100-p8`: 0 router markers, no overflow; setup +0.558 ns at ss, hold +0.050 ns at ff and +0.051 at tt with extraction (flow's final report); 70,704 cells, 49.1%. The earlier `jdet100-p6` stopped in the routed repair with RSZ-0074 | flow figure |
+| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` were being written and its sign-off run had not ended when these figures were written; views are not committed | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
 changed takes a setting whose default keeps them, and after each change make rebuilt release
