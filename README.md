@@ -134,7 +134,7 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.37 ns or more, `res_ready` +0.62 ns (`jdet100-p8`; trial -0.51 ns) | flow figure |
 | hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
 | routed layout | no marker; setup and hold not negative | `jdet100-p8`: 0 router markers, no overflow; setup +0.558 ns at ss, hold +0.050 ns at ff and +0.051 at tt with extraction (flow's final report); 70,704 cells, 49.1%. The earlier `jdet100-p6` stopped in the routed repair with RSZ-0074 | flow figure |
-| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` were being written and its sign-off run had not ended when these figures were written; views are not committed | open |
+| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` committed in views/jdet100 (`signoff run --only rebuilt` passes); the sign-off run of `jdet100-p8` had not ended when these figures were written: slack passes, slew fails (286 pins over 1.2 ns at ss, worst 2.214 ns in `u_tables`) | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
 changed takes a setting whose default keeps them, and after each change make rebuilt release
