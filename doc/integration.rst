@@ -482,12 +482,25 @@ and sign-off configuration. Its ports, registers and port budgets (5.0,
 
 The grade's clock tree is its own, so the chip balances the derotator's,
 the decoder's and the fabric's clocks to the grade's mean arrival and not to
-release 1.1's. The grade is not yet routed and signed off, so no figure for
-that balance is given here. After its tree, with placement parasitics
-(layout ``jdet100-p4``), ``clk_core`` arrived at 4.69 ns mean at ss (4.26
-to 5.18 ns) and 1.68 ns mean at ff (1.50 to 1.85 ns), against 5.82 ns and
-2.12 ns for release 1.1. These figures show the size of the change, about
-1.1 ns at ss and 0.4 ns at ff, and must not be used to balance the chip:
-the table for that comes from the grade's block report on its final
-database, with its port slacks, power and IR drop, once the grade is signed
-off.
+release 1.1's. The grade is not signed off, so the figures below are those
+of its final database ``jdet100-p8`` as the block report gives them, with
+the extracted parasitics of each corner (register and SRAM clock pins).
+
+============ ============== ======= ======= ======= ========
+clock        corner         least   mean    most    spread
+============ ============== ======= ======= ======= ========
+``clk_core`` ss_100C_1v60   3.366   3.972   5.025   1.659
+``clk_core`` tt_025C_1v80   1.895   2.221   2.793   0.897
+``clk_core`` ff_n40C_1v95   1.254   1.460   1.824   0.570
+``hclk``     ss_100C_1v60   1.591   1.711   1.762   0.171
+``hclk``     tt_025C_1v80   0.866   0.947   0.970   0.104
+``hclk``     ff_n40C_1v95   0.576   0.636   0.658   0.083
+============ ============== ======= ======= ======= ========
+
+Against release 1.1 the mean ``clk_core`` arrival moves 1.85 ns earlier at
+ss and 0.66 ns at ff. The SRAM clock pins lead their readers by design (up
+to 0.8 ns, the grade's ``SRAM_CLOCK_LEAD``), which widens the spread above
+over the registers' own 1.44 ns. The worst of the 105 ``clk_core`` port
+registers sits 0.36 ns from the mean at ss (bound 0.5 ns). The grade's
+port slacks, power and IR drop are in its sign-off record (runs/signoff.csv)
+and its run record; the views in views/jdet100 carry its timing.

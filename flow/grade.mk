@@ -87,7 +87,11 @@ GRADE_PORT_REGIONS :=
 # The grade's layout runs with six threads, so that it can run beside release 1.0's eight in
 # make signoff. Its results repeat exactly at that count only.
 GRADE_THREADS := 6
-GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) THREADS=$(GRADE_THREADS) \
+# The timing checks take their SPEF from the environment, where this make has put release 1.0's,
+# so the grade's are named here.
+GRADE_SPEF := SPEF_MAX=$(GRADE_DIR)/6_final_max.spef SPEF_NOM=$(GRADE_DIR)/6_final_nom.spef \
+  SPEF_MIN=$(GRADE_DIR)/6_final_min.spef
+GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) $(GRADE_SPEF) THREADS=$(GRADE_THREADS) \
   'CLOCK_GATE_DATA_ENABLE=$(GRADE_DATA_ENABLE)' 'PORT_REGIONS=$(GRADE_PORT_REGIONS)'
 
 

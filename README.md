@@ -134,7 +134,8 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | setup at ss after the tree | not negative, with the stage margin of 0.36 ns | every class at +0.37 ns or more, `res_ready` +0.62 ns (`jdet100-p8`; trial -0.51 ns) | flow figure |
 | hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
 | routed layout | no marker; setup and hold not negative | `jdet100-p8`: 0 router markers, no overflow; setup +0.558 ns at ss, hold +0.050 ns at ff and +0.051 at tt with extraction (flow's final report); 70,704 cells, 49.1%. The earlier `jdet100-p6` stopped in the routed repair with RSZ-0074 | flow figure |
-| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` committed in views/jdet100 (`signoff run --only rebuilt` passes); the sign-off run of `jdet100-p8` had not ended when these figures were written: slack passes, slew fails (286 pins over 1.2 ns at ss, worst 2.214 ns in `u_tables`) | open |
+| own checks | scan shift, four-state reset, stage margins, RC correlation, views within 0.010 ns | on `jdet100-p8`: 9,890 scan flops in 8 chains shift clean, xcheck passes, check-margins passes, check-views within 0.0068 ns; RC correlation +1.35% mean bias but 4 of 500 paths beyond 5% (worst +5.49%) | RC correlation open |
+| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` committed in views/jdet100 (`signoff run --only rebuilt` passes). `signoff run signoff/jdet100.toml -D results=jdet100-p8 -j 6` gave `SIGNOFF FAIL jdet100: 27 passed; failed: slack, electrical, record; open: rebuilt`: slack failed only on a pending row with nothing under it (removed since), electrical on slew (286 pins over 1.2 ns at ss, worst 2.214 ns in `u_tables`), record for want of a recorded run | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
 changed takes a setting whose default keeps them, and after each change make rebuilt release
