@@ -37,3 +37,22 @@ jdet-soft-signed,setup_slack_ns,0.783528
 jdet-soft-signed,synth_cells,57239
 jdet-soft-signed,timed_endpoints,41248
 jdet-soft-signed,wire_length_um,2.8671e+06
+jdet100,bench_burst_cycles,8715
+jdet100,bench_latency_max_cycles,11000
+jdet100,bench_latency_min_cycles,11000
+jdet100,bench_power_from_ns,725916
+jdet100,bench_power_to_ns,1.64803e+06
+jdet100,bench_proc_max_cycles,8958
+jdet100,cell_area_um2,779332
+jdet100,core_area_um2,4.39702e+06
+jdet100,die_area_um2,4.48879e+06
+jdet100,excepted_endpoints,1510
+jdet100,exceptions,14
+jdet100,hold_slack_ns,0.048563
+jdet100,max_delays_ns,22.5
+jdet100,period_ns,10
+jdet100,power_mw,110.471
+jdet100,setup_slack_ns,0.557772
+jdet100,synth_cells,64491
+jdet100,timed_endpoints,42170
+jdet100,wire_length_um,3.04618e+06

@@ -121,7 +121,7 @@ build/jdet100 by the release's stage rules with the grade's settings (flow/grade
 doc/flow.rst, "100 MHz grade"), and it is judged by signoff/jdet100.toml with the locked
 limits signoff/jdet100.limits.toml. Its design is the specification's section "100 MHz grade",
 reviewed in doc/design_review.rst (DR-G1 to DR-G13). **The grade is not signed off**: no
-sign-off run of its layout has been made, and signoff/pending lists what is open.
+sign-off run of its final database `jdet100-p8` gives SIGNOFF OPEN on slew, and signoff/pending lists what is open.
 
 | target | figure | measured | status |
 |---|---|---|---|
@@ -135,7 +135,7 @@ sign-off run of its layout has been made, and signoff/pending lists what is open
 | hold at ff after the tree | not negative | +0.044 ns (`jdet100-p8`) | flow figure |
 | routed layout | no marker; setup and hold not negative | `jdet100-p8`: 0 router markers, no overflow; setup +0.558 ns at ss, hold +0.050 ns at ff and +0.051 at tt with extraction (flow's final report); 70,704 cells, 49.1%. The earlier `jdet100-p6` stopped in the routed repair with RSZ-0074 | flow figure |
 | own checks | scan shift, four-state reset, stage margins, RC correlation, views within 0.010 ns | on `jdet100-p8`: 9,890 scan flops in 8 chains shift clean, xcheck passes, check-margins passes, check-views within 0.0068 ns; RC correlation +1.35% mean bias but 4 of 500 paths beyond 5% (worst +5.49%) | RC correlation open |
-| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` committed in views/jdet100 (`signoff run --only rebuilt` passes). `signoff run signoff/jdet100.toml -D results=jdet100-p8 -j 6` gave `SIGNOFF FAIL jdet100: 27 passed; failed: slack, electrical, record; open: rebuilt`: slack failed only on a pending row with nothing under it (removed since), electrical on slew (286 pins over 1.2 ns at ss, worst 2.214 ns in `u_tables`), record for want of a recorded run | open |
+| views, sign-off | SIGNOFF PASS `jdet100` | views of `jdet100-p8` in views/jdet100. `signoff run signoff/jdet100.toml -D results=jdet100-p8 -j 8 --record` (commit 3a69205) gives `SIGNOFF OPEN jdet100 (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record`: timing, DRC, LVS, power, IR drop, bench, gate simulation, equivalence and the rest pass, and slew stays over the limit on 286 pins at ss (worst 2.214 ns in `u_tables`), listed in signoff/pending | open |
 
 Release 1.0's and 1.1's databases stay as released: every release script that the grade needed
 changed takes a setting whose default keeps them, and after each change make rebuilt release
