@@ -120,8 +120,9 @@ own. Its sources are release 1.1's patched RTL with jdet100/rtl.patch, it is bui
 build/jdet100 by the release's stage rules with the grade's settings (flow/grade.mk;
 doc/flow.rst, "100 MHz grade"), and it is judged by signoff/jdet100.toml with the locked
 limits signoff/jdet100.limits.toml. Its design is the specification's section "100 MHz grade",
-reviewed in doc/design_review.rst (DR-G1 to DR-G13). **The grade is not signed off**: no
-sign-off run of its final database `jdet100-p8` gives SIGNOFF OPEN on slew, and signoff/pending lists what is open.
+reviewed in doc/design_review.rst (DR-G1 to DR-G13). **The grade is not signed off**: the
+sign-off run of its final database `jdet100-p8` gives SIGNOFF OPEN on slew, and signoff/pending lists
+what is open.
 
 | target | figure | measured | status |
 |---|---|---|---|
