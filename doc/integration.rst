@@ -222,7 +222,11 @@ A reset of one domain alone leaves the other running:
   meets the reset ends with data 0 and BUS_STATUS bit 0 set. When the core
   leaves reset it fetches the configuration from the AHB registers by
   itself, and samples are taken again within 32 ``clk_core`` cycles,
-  provided ``hclk`` runs and ``hresetn`` is high.
+  provided ``hclk`` runs and ``hresetn`` is high. ``hclk`` may stop while
+  the core runs, but it must run while ``rst_core_n`` is low and in the six
+  ``clk_core`` cycles after it rises. A core reset that ``hclk`` misses
+  leaves the detector disabled (STATUS[0] at 0 while CTRL[0] reads 1) until
+  CTRL or SCALE is written.
 - ``hresetn`` alone returns the AHB registers to their reset values. The
   core keeps its copy of the configuration and its traffic, so the
   detector stays enabled until software next writes CTRL or SCALE.

@@ -87,7 +87,8 @@ A burst takes the core's copy of SCALE and of the soft format (CTRL[1]) as
 it stood before the edge of its first sample's handshake and keeps it to
 its end. The enable of CTRL acts only on first samples: a burst that is
 already open runs to its last sample when the detector is disabled, and
-every accepted burst is processed and sent. Because ``smp_ready`` is registered, a first sample can still be
+every accepted burst is processed and sent. A first sample inside an open
+burst is taken whatever the enable, and starts a new burst. Because ``smp_ready`` is registered, a first sample can still be
 taken in the cycle after the core's copy turns the detector off.
 
 While ``rst_core_n`` holds the core in reset, ``smp_ready`` is low.
@@ -105,7 +106,9 @@ descriptor and the detector enabled), because the next one may be a first.
 event                                 outcome
 ===================================== =========================================
 ``smp_first`` with ``smp_itsc`` equal  reserved header: the burst is dropped and
-to ``smp_tsc``                        its samples are discarded up to its last
+to ``smp_tsc``                        its samples are discarded up to its last,
+                                      or up to the next ``smp_first``, which
+                                      starts a new burst
 ``smp_last`` before the 148th sample  early last: dropped, the port is idle again
 148th sample without ``smp_last``     missing last: dropped, later samples are
                                       discarded up to the next ``smp_last`` or
@@ -163,14 +166,16 @@ about the soft format was read against the release 1.1 RTL, which is
 rtl/ with the patch eco/soft_signed.patch applied.
 
 If the last sample's handshake is at edge k, the header's handshake can
-first happen at edge k + 11,000, and it does whenever the frame is complete
-and ``res_ready`` is high. That is the block's latency of exactly 11,000
-cycles, for both modulations. Frames leave in the order of their bursts.
+first happen at edge k + 11,000, and it does whenever ``res_ready`` is high
+and the frame was complete by edge k + 10,996 (PROC at most 10,996). That is
+the block's latency of exactly 11,000 cycles, for both modulations. Frames
+leave in the order of their bursts.
 
-- If the frame is not complete at its release cycle (the decoder held an
-  earlier frame), it is sent as soon as it is complete, with the late bit set
-  in its header, and LATE rises by one. The late bit is set exactly when the
-  header is first offered after edge k + 11,000.
+- A frame complete later (the decoder held an earlier frame) is late. Its
+  header is first offered four cycles after the frame is complete, or in
+  the cycle after the last word of the frame ahead, whichever is later. The
+  late bit is set in its header and LATE rises by one. The late bit is set
+  exactly when the header is first offered after edge k + 11,000.
 - If ``res_ready`` is low while a word of the frame is offered, the words
   wait. LATE rises by one for that frame and the header's late bit is not
   changed. A frame counts once in LATE however often it waits.
@@ -203,12 +208,14 @@ any ``hsize``. Reads of the hclk registers take no wait state. Reads of the
 core's registers take between 2 and 24 wait states (``hreadyout`` low),
 while the core answers through a four-phase handshake, and fewer when the
 read is abandoned (see "Status reads"). Unmapped addresses
-read 0 without wait states and ignore writes. Writes to read-only
-registers are ignored.
+read 0 without wait states and ignore writes. Writes take no wait state.
+Writes to read-only registers are ignored.
 
 A read in the data phase of a write to the same hclk register returns the
 value being written, because the read data is taken from the register's
-next value.
+next value. BUS_STATUS bits 1 and 2 are status, not written values, and
+read as they stood before the edge that ends the address phase (bit 2 with
+a write in that data phase).
 
 Registers
 ~~~~~~~~~
@@ -226,16 +233,21 @@ offset name         access fields (reset value)
 0x00C  ID           ro     0x4A444554
 0x040  STATUS       core   [0] enable as the core holds it, [1] busy
                            (a burst in estimation, tables, trellis or
-                           traceback, or waiting between tables and trellis),
-                           [3:2] descriptors in use, [4] a burst is open at
-                           the sample port
+                           traceback, or waiting between tables and trellis;
+                           0 while a burst waits between trellis and
+                           traceback, so the block is idle only when
+                           STATUS[3:2] reads 0), [3:2] descriptors in use,
+                           [4] a burst is open at the sample port (0 while
+                           samples are discarded)
 0x044  FRAMES       core   [15:0] frames whose last word has left
 0x048  DROPPED      core   [15:0] bursts dropped for framing or header
 0x04C  LATE         core   [15:0] frames late, as above
 0x050  PROC         core   [15:0] cycles from the last sample's handshake to
                            the frame complete in the output buffer, for the
-                           latest frame; [31:16] the largest since reset
-0x054  ACCEPTED     core   [15:0] bursts whose last sample was taken
+                           latest frame; [31:16] the largest since reset.
+                           Both fields count modulo 65,536
+0x054  ACCEPTED     core   [15:0] bursts taken whole (``smp_last`` on the
+                           148th sample); dropped bursts are not counted
 ====== ============ ====== ====================================================
 
 Fields not listed read 0. The "core" registers live in the clk_core domain
@@ -272,7 +284,10 @@ After a core reset the copy holds its own reset value, with the detector
 disabled and the unsigned format, and ``smp_ready`` stays low until the
 copy is refreshed from the registers, which also brings back CTRL[1]. That
 refresh starts by itself when the core leaves reset and ends within 32
-``clk_core`` cycles. An AHB reset alone leaves the core's
+``clk_core`` cycles. ``hclk`` may stop while the core runs, but it must run
+while ``rst_core_n`` is low and in the six ``clk_core`` cycles after it
+rises. A core reset that ``hclk`` misses leaves the detector disabled
+(STATUS[0] at 0 while CTRL[0] reads 1) until CTRL or SCALE is written. An AHB reset alone leaves the core's
 copy as it was, and the core goes on with its traffic. The registers return
 to their reset values and the copy is refreshed at the next write.
 
@@ -350,6 +365,10 @@ AHB reset during a configuration refresh    the copy is the old or the new
 core reset during a status read             read ends as abandoned, data 0, or
                                             with the snapshot if the core had
                                             already answered
+core reset that ``hclk`` misses (``hclk``    no refresh starts, and the detector
+stopped while ``rst_core_n`` is low or in   stays disabled (STATUS[0] 0 while
+the six ``clk_core`` cycles after it rises) CTRL[0] reads 1) until CTRL or SCALE
+                                            is written
 AHB write in the cycle a burst takes its    the burst uses the copy from before
 descriptor                                  the write
 =========================================== ====================================
