@@ -199,54 +199,69 @@ Add-compare-select
 
 Each next state sees its candidates in the order c = p * K + m, predecessor
 p = 0 to 7 outermost, member m = 0 to K-1 innermost (K = 8 for 32QAM, 4 for
-16QAM). Every candidate of a state belongs to the same subset q, so the
-member is what tells their symbols apart. The state keeps its best candidate
-and its rival, which is the best candidate whose member differs from the
-best one's. With m_c = c mod K and m_idx = idx mod K::
-
-    c = 0:   best = M_0, idx = 0, rival = 65535, r = 0
-    c > 0:   if M_c < best:
-                 if m_c != m_idx:                 rival = best, r = m_idx
-                 best = M_c, idx = c
-             elif m_c != m_idx and M_c < rival:   rival = M_c, r = m_c
-
-Ties keep the earlier candidate. One pass is enough because the old best is
-never worse than the old rival, and when the new best has the old best's
-member, the old rival is still the best candidate of another member.
-
-After the last candidate the state's new path metric is best, and its
-decision is the predecessor p = idx / K, the member m = idx mod K (symbol
-index u = 8q + m), the rival member r and the reliability::
-
-    md  = min(255, rival - best)
-    rel = min(63, md >> so_shift)
-
-with the ``so_shift`` of the burst. The new survivor of sigma is S1 = u,
-S2..S4 = S1..S3 of p, B1 = b, B2 = B1 of p.
-
-Each step's decisions are written at address {parity, half, t} of the
-survivor and metric-difference banks (bit 7 the burst's sequence parity,
-bit 6 high for the right half, bits 5:0 the step). State sigma has one byte
-in each, byte sigma of ``u_sv0`` and ``u_md0`` for states 0 to 3 and byte
-sigma - 4 of ``u_sv1`` and ``u_md1`` for states 4 to 7:
-
-=========== ====== ===================================
-byte        bits   content
-=========== ====== ===================================
-survivor    7:5    predecessor p
-survivor    4:2    member m
-survivor    1:0    rival member r, bits 2:1
-metric      7      rival member r, bit 0
-metric      6      zero
-metric      5:0    rel
-=========== ====== ===================================
-
-In 16QAM m and r are below 4, so their bit 2 is 0. The subset q is not
-stored, because it is q = sigma >> 1 of the state that is read.
+16QAM). The state keeps its best candidate, the smallest M_c, and ties keep
+the earlier candidate. After the last candidate the state's new path metric
+is best, and its decision is the predecessor p = idx / K and the member
+m = idx mod K (symbol index u = 8q + m), idx being the best candidate's c.
+The new survivor of sigma is S1 = u, S2..S4 = S1..S3 of p, B1 = b,
+B2 = B1 of p.
 
 When all eight states are done, their metrics are normalised by subtracting
 the smallest of them, and the result is the path metric of the next step of
 the same half.
+
+Bit reliabilities
+~~~~~~~~~~~~~~~~~
+
+Every candidate of a step, in any of the eight next states, decides a
+symbol and so a label of W bits (W = 5 for 32QAM, 4 for 16QAM; bit 0 is the
+least significant). For a label bit k and a bit value v, G_k(v) is the
+smallest M_c over all candidates of the step whose label has bit k equal to
+v. For each bit::
+
+    w_k  = 1 where G_k(1) < G_k(0), else 0
+    md_k = min(255, |G_k(1) - G_k(0)|)
+    r_k  = min(63, md_k >> so_shift)
+
+with the ``so_shift`` of the burst. So w_k is the value that the step's best
+candidate decides for bit k, and r_k tells how far behind it the best
+candidate with the other value lies, through whatever state. On a tie md_k
+is 0.
+
+The lanes of states 2q and 2q + 1 see candidates of the same symbol
+u = 8q + m in every cycle, so the pair's smaller candidate is all that
+matters for the labels. Each pair keeps the smallest metric so far for each
+label bit and value, and updates the one that the symbol's bit selects. Once
+the step's last candidate is in, a compare over the four pairs gives
+G_k(0) and G_k(1), and the metric-difference word is formed from them in
+the cycle of the bank write. The pair registers and G hold 13 bits and
+saturate at 8,191. This is exact, because the step's smallest metric is at
+most 4,095 (the smallest path metric is 0 after normalisation, and a branch
+metric is at most 4,095), so where the other value saturates the difference
+is at least 4,096 and md_k is 255 in both cases.
+
+Each step's decisions are written at address {parity, half, t} of the
+survivor and metric-difference banks (bit 7 the burst's sequence parity,
+bit 6 high for the right half, bits 5:0 the step). State sigma has one
+survivor byte, byte sigma of ``u_sv0`` for states 0 to 3 and byte sigma - 4
+of ``u_sv1`` for states 4 to 7. The step's bit reliabilities fill one
+metric-difference word, bytes 0 to 3 of ``u_md0`` for bits 0 to 3 and
+byte 0 of ``u_md1`` for bit 4:
+
+=============== ====== ===================================
+byte            bits   content
+=============== ====== ===================================
+survivor sigma  7:5    predecessor p
+survivor sigma  4:2    member m
+survivor sigma  1:0    zero
+metric k        7      w_k
+metric k        6      zero
+metric k        5:0    r_k
+=============== ====== ===================================
+
+In 16QAM m is below 4, so its bit 2 is 0, and metric byte 4 is zero. The
+other bytes of ``u_md1`` are zero. The subset q is not stored, because it
+is q = sigma >> 1 of the state that is read.
 
 Traceback and soft output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,18 +272,56 @@ right half ends on the tail (n = 147, state 0). The left half ends on the
 training symbols s[63] and beta[63], so it starts from state
 2 q(s[63]) + b(beta[63]), which follows from the two codes. Steps t = 58 to 60
 decide known symbols and give no output. At each data step the traced state
-sigma gives its symbol u = 8q + m and its rival u' = 8q + r, with
-q = sigma >> 1 and m, r and rel from the state's two bytes. Every bit of the
-label of u becomes one soft byte: bit 7 the hard bit, bit 6 zero, and bits
-5:0 the bit's reliability, which is rel where the labels of u and u' differ
-in that bit and 63 where they agree.
+sigma gives its symbol u = 8q + m, with q = sigma >> 1 and m from its
+survivor byte. Every bit of the label of u becomes one soft byte: bit 7 the
+hard bit b_k, bit 6 zero, and bits 5:0 the bit's reliability::
 
-For example, take a 32QAM state whose best candidate is u = 8 (label 00000)
-and whose rival is u' = 9 (label 00010) with a metric 2 higher, every other
-member being far behind. With ``so_shift`` = 0, rel is 2 and the soft bytes
-are 0x3F, 0x3F, 0x3F, 0x02 and 0x3F. Only bit 1 of the label is weak. A
-runner-up with the same member from another predecessor is no rival, and it
-weakens no bit, because the symbol it would decide is the same.
+    rel_k = r_k     where b_k = w_k
+    rel_k = 0       where b_k differs from w_k
+
+with w_k and r_k from the step's metric-difference word. A traced path that
+disagrees with the step's best candidate on a bit therefore sends that bit
+with reliability 0.
+
+For example, take a 32QAM step whose best candidate decides u = 8 (label
+00000). The best candidate with a 1 in bit 1 (label 00010) is 2 higher, the
+best with a 1 in bit 4 (label 10000, in another state) is 5 higher, and every
+candidate with a 1 in bit 0, 2 or 3 is at least 63 higher. With ``so_shift`` = 0, w is 00000 and
+r_4 to r_0 are 5, 63, 63, 2 and 63. A traceback through u = 8 sends the soft
+bytes 0x05, 0x3F, 0x3F, 0x02 and 0x3F, and one through a state that decided
+u = 9 (label 00010) sends 0x05, 0x3F, 0x3F, 0x80 and 0x3F.
+
+Releases 1.0 and 1.1 keep one rival for each state instead, the best
+candidate of that same state whose member differs, and send every bit that
+the two labels share at reliability 63. Set partitioning puts the nearest
+neighbours of a point in other subsets, so in other states, and most wrong
+bits of those releases leave at 63. Their survivor byte holds that rival's
+member in bits 1:0 and their metric byte of state sigma holds its bit 0 in
+bit 7 and its reliability in bits 5:0. Release 1.2 computes the reliability
+as above.
+
+The reliability is specified on one named channel, the reliability
+channel: a wanted channel of five taps with amplitudes 1, 0.27, 0.15, 0.072
+and 0.036 at random phases, scaled to unit total power, a GMSK interferer of
+three taps of random phase whose power falls by a factor e per tap at a C/I
+of 6 dB, white noise at an SNR of 16 dB, an RMS of 500 per component after
+``in_shift``, and every SCALE field at its reset value. On it at most 1% of
+the bits sent with reliability 63 may be wrong. Over 40 bursts of each
+modulation (``python3 model/reliability.py``) the reference model gives:
+
+========== ====== ======= ================ ================
+modulation SNR    bits    wrong bits at 63 release 1.1
+========== ====== ======= ================ ================
+16QAM      16 dB  18,560  10 of 9,267      1,147 of 18,248
+32QAM      16 dB  23,200  12 of 3,914      4,868 of 20,350
+16QAM      20 dB  18,560  2 of 10,428      169 of 18,484
+32QAM      20 dB  23,200  6 of 4,119       1,650 of 20,973
+========== ====== ======= ================ ================
+
+So 0.11% (16QAM) and 0.31% (32QAM) of the bits at 63 are wrong at 16 dB,
+against 6.3% and 23.9% in release 1.1. The testbench checks the same bound
+on six bursts of each modulation on this channel (``noisy16.hex`` and
+``noisy32.hex``).
 
 Result frame
 ------------

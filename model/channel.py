@@ -38,20 +38,26 @@ class Source:
         return complex(self.gauss(), self.gauss()) / math.sqrt(2.0)
 
 
-def exponential_taps(source, count, decay):
-    """Taps of random phase with power exp(-k / decay), scaled to unit total power."""
+def random_phase_taps(source, amplitudes):
+    """Taps of the given amplitudes at random phases, scaled to unit total power."""
     taps = []
-    for k in range(count):
+    for amplitude in amplitudes:
         angle = 2.0 * math.pi * source.uniform()
-        taps.append(complex(math.cos(angle), math.sin(angle)) * math.exp(-k / (2.0 * decay)))
+        taps.append(complex(math.cos(angle), math.sin(angle)) * amplitude)
     power = sum(abs(tap) ** 2 for tap in taps)
     return [tap / math.sqrt(power) for tap in taps]
 
 
+def exponential_taps(source, count, decay):
+    """Taps of random phase with power exp(-k / decay), scaled to unit total power."""
+    return random_phase_taps(source, [math.exp(-k / (2.0 * decay)) for k in range(count)])
+
+
 def make_burst(source, carrier, slot, mod, tsc, itsc, snr_db, ci_db, level,
                in_shift=RESET_IN_SHIFT, bm_shift=RESET_BM_SHIFT, so_shift=RESET_SO_SHIFT,
-               decay=1.0, interferer_decay=1.0):
-    """Burst and its true symbols and channels; level is the RMS of I (and of Q) after in_shift."""
+               decay=1.0, interferer_decay=1.0, wanted_amplitudes=None):
+    """Burst and its true symbols and channels; level is the RMS of I (and of Q) after in_shift.
+    The wanted taps fall by decay unless wanted_amplitudes fixes their amplitudes."""
     symbols = dict(wanted_known(mod, tsc))
     for n in list(LEFT_DATA) + list(RIGHT_DATA):
         symbols[n] = source.choice(valid_indices(mod))
@@ -69,7 +75,10 @@ def make_burst(source, carrier, slot, mod, tsc, itsc, snr_db, ci_db, level,
         symbols[n] = symbols[BEFORE_BURST]
         signs[n] = 1
 
-    wanted_channel = exponential_taps(source, 5, decay)
+    if wanted_amplitudes:
+        wanted_channel = random_phase_taps(source, wanted_amplitudes)
+    else:
+        wanted_channel = exponential_taps(source, 5, decay)
     interferer_channel = exponential_taps(source, 3, interferer_decay)
     symbol_power = 20.0 if mod == MOD32 else 10.0
     wanted_gain = math.sqrt(1.0 / symbol_power)

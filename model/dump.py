@@ -1,12 +1,13 @@
 # Writes the intermediate values of one burst of a vector file as text under build/model
 
 import argparse
+import dataclasses
 import os
 import sys
 
 import trellis
 from jdet import detect
-from soft_output import trace, trace_states
+from soft_output import trace, trace_bits, trace_states
 from symbols import label, valid_indices
 from vectors import read_case
 
@@ -51,13 +52,27 @@ def dump_lines(name, index, burst, result, expected):
                     tag, sigma, step.pred[sigma], step.symbol[sigma], step.best[sigma],
                     step.rival[sigma], step.rival_member[sigma], step.md[sigma], step.rel[sigma]))
             lines.append("metric_out %s %s" % (tag, " ".join(str(v) for v in step.metrics_out)))
-            lines.append("words %s address %02x sv %016x md %016x" % (
-                tag, (half << 6) | t, step.survivor_word(), step.md_word()))
+            if burst.reliability == trellis.PER_BIT:
+                for k, (pair, bit, md, rel) in enumerate(zip(step.bit_metric, step.best_bit,
+                                                             step.bit_md, step.bit_rel)):
+                    lines.append("bit %s %d g0 %d g1 %d w %d md %d r %d" % (
+                        tag, k, pair[0], pair[1], bit, md, rel))
+                lines.append("words %s address %02x sv %016x md %016x" % (
+                    tag, (half << 6) | t, step.bit_survivor_word(), step.bit_md_word()))
+            else:
+                lines.append("words %s address %02x sv %016x md %016x" % (
+                    tag, (half << 6) | t, step.survivor_word(), step.md_word()))
 
     # traceback
     for half in (trellis.LEFT, trellis.RIGHT):
         steps = halves[half]
         states = trace_states(steps, result.final_states[half])
+        if burst.reliability == trellis.PER_BIT:
+            for t, (u, best_label, bit_rel) in enumerate(trace_bits(steps, result.final_states[half])):
+                lines.append("trace %s %d n %d state %d u %d label %d best %d r %s" % (
+                    HALF_NAMES[half], t, steps[t].n, states[t], u, label(burst.mod, u), best_label,
+                    " ".join(str(value) for value in bit_rel)))
+            continue
         for t, (u, rival, rel) in enumerate(trace(steps, result.final_states[half])):
             lines.append("trace %s %d n %d state %d u %d label %d rival %d label %d rel %d" % (
                 HALF_NAMES[half], t, steps[t].n, states[t], u, label(burst.mod, u), rival,
@@ -75,9 +90,18 @@ def main():
     parser.add_argument("case", help="vector file, for example tests/cases/c32.hex")
     parser.add_argument("--burst", type=int, default=0)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "build", "model"))
+    parser.add_argument("--reliability", choices=(trellis.PER_STATE, trellis.PER_BIT),
+                        help="rule of the frames (the default is per-bit for files in a folder "
+                             "named reliability and per-state elsewhere)")
     arguments = parser.parse_args()
 
+    # The header line does not name the rule, so it follows the file's folder.
+    rule = arguments.reliability
+    if not rule:
+        folder = os.path.basename(os.path.dirname(os.path.abspath(arguments.case)))
+        rule = trellis.PER_BIT if folder == "reliability" else trellis.PER_STATE
     burst, expected = read_case(arguments.case)[arguments.burst]
+    burst = dataclasses.replace(burst, reliability=rule)
     result = detect(burst)
     name = os.path.splitext(os.path.basename(arguments.case))[0]
     os.makedirs(arguments.out, exist_ok=True)

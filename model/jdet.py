@@ -8,7 +8,7 @@ import trellis
 from estimator import estimate
 from fixed import scale_samples
 from symbols import LEFT_DATA, RIGHT_DATA
-from soft_output import DATA_STEPS, soft_bytes, trace
+from soft_output import DATA_STEPS, bit_soft_bytes, soft_bytes, trace, trace_bits
 
 RESET_IN_SHIFT = 8
 RESET_BM_SHIFT = 8
@@ -29,6 +29,7 @@ class Burst:
     bm_shift: int = RESET_BM_SHIFT
     so_shift: int = RESET_SO_SHIFT
     soft_signed: int = UNSIGNED
+    reliability: str = trellis.PER_STATE
 
 
 @dataclass
@@ -56,6 +57,8 @@ def split_estimate(estimated):
 
 
 def detect(burst):
+    if burst.reliability not in (trellis.PER_STATE, trellis.PER_BIT):
+        raise ValueError("unknown reliability rule %r" % burst.reliability)
     samples = scale_samples(burst.raw, burst.in_shift)
 
     taps, singular = split_estimate(estimate(samples, burst.tsc, burst.itsc, burst.mod))
@@ -66,19 +69,23 @@ def detect(burst):
     for half in (trellis.LEFT, trellis.RIGHT):
         halves[half] = trellis.run_half(half, samples, wanted_tables, interferer_tables,
                                         burst.mod, burst.tsc, burst.itsc, burst.bm_shift,
-                                        burst.so_shift)
+                                        burst.so_shift, burst.reliability)
         final_states[half] = trellis.final_state(half, burst.mod, burst.tsc, burst.itsc)
 
     # traced symbols by n
+    per_bit = burst.reliability == trellis.PER_BIT
     decided = {}
     for half, steps in halves.items():
-        for t, traced in enumerate(trace(steps, final_states[half])[:DATA_STEPS]):
+        path = trace_bits(steps, final_states[half]) if per_bit else trace(steps, final_states[half])
+        for t, traced in enumerate(path[:DATA_STEPS]):
             decided[steps[t].n] = traced
 
     soft = []
     for n in list(LEFT_DATA) + list(RIGHT_DATA):
-        u, rival, rel = decided[n]
-        soft.extend(soft_bytes(burst.mod, u, rival, rel))
+        if per_bit:
+            soft.extend(bit_soft_bytes(burst.mod, *decided[n]))
+        else:
+            soft.extend(soft_bytes(burst.mod, *decided[n]))
     if burst.soft_signed:
         soft = [frame.signed_byte(value) for value in soft]
     words = [frame.header(burst.carrier, burst.slot, burst.mod, signed=burst.soft_signed)]

@@ -14,9 +14,10 @@ import timing
 import trellis
 from channel import Source, make_burst
 from jdet import RESET_BM_SHIFT, RESET_IN_SHIFT, RESET_SO_SHIFT, SIGNED, UNSIGNED, detect, split_estimate
-from soft_output import soft_bytes, trace
+from soft_output import bit_soft_bytes, soft_bytes, trace, trace_bits
 from symbols import (LEFT_DATA, MOD16, MOD32, RIGHT_DATA, index, interferer_known, label,
-                     label_bits, phase, point, sign_bit, subset, valid_indices, wanted_known)
+                     label_bits, members, phase, point, sign_bit, subset, valid_indices,
+                     wanted_known)
 from vectors import case_text, read_case
 
 
@@ -180,6 +181,161 @@ def test_decision_bytes():
     assert step.md_word() == (0b00111111 << 56) | 0b10010001
 
 
+def bit_case(mod, placed, so_shift, other=1000):
+    """Per-bit rule of one step whose candidates are all at other except the placed ones,
+    given as (sigma, p, m, metric)."""
+    count = members(mod)
+    candidates = [[other] * (8 * count) for _ in range(8)]
+    for sigma, p, m, metric in placed:
+        candidates[sigma][p * count + m] = metric
+    return trellis.bit_reliability(mod, candidates, so_shift)
+
+
+def test_bit_rule_against_search():
+    # Every candidate of the step, searched directly, with small ranges so that ties are common
+    generator = random.Random(17)
+    for mod in (MOD16, MOD32):
+        count = members(mod)
+        for _ in range(300):
+            candidates = [[generator.randrange(8) for _ in range(8 * count)] for _ in range(8)]
+            so_shift = generator.randrange(4)
+            bit_metric, best_bit, bit_md, bit_rel = trellis.bit_reliability(mod, candidates, so_shift)
+            assert len(bit_metric) == label_bits(mod)
+            for k in range(label_bits(mod)):
+                for value in (0, 1):
+                    assert bit_metric[k][value] == min(
+                        candidates[sigma][c] for sigma in range(8) for c in range(8 * count)
+                        if (label(mod, 8 * (sigma >> 1) + c % count) >> k) & 1 == value)
+                low, high = bit_metric[k]
+                assert best_bit[k] == (1 if high < low else 0)
+                assert bit_metric[k][best_bit[k]] == min(min(metrics) for metrics in candidates)
+                assert bit_md[k] == min(255, abs(high - low))
+                assert bit_rel[k] == min(63, bit_md[k] >> so_shift)
+
+
+def test_bit_rule_tie():
+    # States 2 and 3 tie at 100 with u = 8 (label 00000) and u = 9 (label 00010), so bit 1 has
+    # md 0 and w_1 = 0 whichever state holds which symbol; the others saturate.
+    assert (label(MOD32, 8), label(MOD32, 9)) == (0, 2)
+    for placed in ([(2, 3, 0, 100), (3, 5, 1, 100)], [(2, 3, 1, 100), (3, 5, 0, 100)]):
+        _, best_bit, bit_md, bit_rel = bit_case(MOD32, placed, 2)
+        assert best_bit == [0, 0, 0, 0, 0]
+        assert bit_md == [255, 0, 255, 255, 255]
+        assert bit_rel == [63, 0, 63, 63, 63]
+
+    # One lower candidate with label 00010 decides w_1 = 1
+    _, best_bit, bit_md, _ = bit_case(MOD32, [(2, 3, 0, 100), (3, 5, 1, 99)], 2)
+    assert best_bit == [0, 1, 0, 0, 0]
+    assert bit_md == [255, 1, 255, 255, 255]
+
+
+def test_bit_rule_saturation_and_shift():
+    # One candidate at 100, all others at other: md = other - 100, capped at 255, and
+    # r = md >> so_shift, capped at 63
+    for other, so_shift, md, rel in ((1000, 2, 255, 63), (1000, 3, 255, 31), (354, 2, 254, 63),
+                                     (300, 0, 200, 63), (300, 1, 200, 63), (300, 2, 200, 50),
+                                     (300, 3, 200, 25), (101, 0, 1, 1), (101, 1, 1, 0)):
+        for mod in (MOD16, MOD32):
+            bit_metric, best_bit, bit_md, bit_rel = bit_case(mod, [(4, 6, 3, 100)], so_shift, other)
+            width = label_bits(mod)
+            assert best_bit == [(label(mod, 8 * 2 + 3) >> k) & 1 for k in range(width)]
+            assert all(pair[bit] == 100 and pair[1 - bit] == other
+                       for pair, bit in zip(bit_metric, best_bit))
+            assert bit_md == [md] * width, (other, so_shift)
+            assert bit_rel == [rel] * width, (other, so_shift)
+
+
+def test_bit_soft_bytes():
+    # The traced u = 9 (label 00010) against the step's best label 00000: bit 1 disagrees and
+    # gets rel 0, the others keep r_k. Bytes go most significant label bit first.
+    assert bit_soft_bytes(MOD32, 9, 0, [5, 6, 7, 8, 9]) == [0x09, 0x08, 0x07, 0x80, 0x05]
+    assert bit_soft_bytes(MOD32, 9, 2, [5, 6, 7, 8, 9]) == [0x09, 0x08, 0x07, 0x86, 0x05]
+    assert bit_soft_bytes(MOD32, 9, 31, [63] * 5) == [0x00, 0x00, 0x00, 0xBF, 0x00]
+    u = index(MOD16, 3, 3)
+    assert label(MOD16, u) == 10
+    assert bit_soft_bytes(MOD16, u, 10, [1, 2, 3, 4]) == [0x84, 0x03, 0x82, 0x01]
+    assert bit_soft_bytes(MOD16, u, 5, [1, 2, 3, 4]) == [0x80, 0x00, 0x80, 0x00]
+
+
+def test_bit_words():
+    # Survivor byte {p, m, 00} and one metric-difference byte {w_k, 0, r_k} per label bit
+    step = trellis.Step(0, 3, (0, 0))
+    step.pred = [5, 0, 0, 0, 0, 0, 0, 7]
+    step.symbol = [6, 0, 0, 0, 0, 0, 0, 26]
+    step.rival_member = [3, 0, 0, 0, 0, 0, 0, 4]
+    step.best_bit = [1, 0, 1, 0, 1]
+    step.bit_rel = [17, 0, 63, 5, 40]
+    assert step.bit_survivor_word() == (0b11101000 << 56) | 0b10111000
+    word = step.bit_md_word()
+    assert word & 0xFFFFFFFF == 0x05BF0091
+    assert word >> 32 == 0xA8
+
+    # 16QAM has four label bits, so byte 4 stays zero
+    step.best_bit = [1, 1, 1, 1]
+    step.bit_rel = [63, 63, 63, 63]
+    assert step.bit_md_word() == 0xBFBFBFBF
+    _, best_bit, _, bit_rel = bit_case(MOD16, [(1, 2, 3, 100)], 0)
+    step.best_bit = best_bit
+    step.bit_rel = bit_rel
+    assert step.bit_md_word() >> 32 == 0
+    assert step.bit_md_word() == sum(((bit << 7) | 63) << (8 * k) for k, bit in enumerate(best_bit))
+
+
+def test_bit_rule_bursts():
+    # On bursts with many symbol errors: the words of every step follow the layout, G_k(w_k)
+    # is the normalisation's lowest, and the hard decisions match the released rule.
+    for mod in (MOD16, MOD32):
+        made = make_vectors.make_case(41 + mod, [(1, 2, mod, 0)], reliability=trellis.PER_BIT,
+                                      channel=make_vectors.RELIABILITY_CHANNEL)
+        burst, _, result = made[0]
+        released = detect(dataclasses.replace(burst, reliability=trellis.PER_STATE))
+        assert [value[0] for value in result.decided.values()] == [
+            value[0] for value in released.decided.values()]
+        assert result.words != released.words
+        weak = 0
+        for steps in (result.left, result.right):
+            for step in steps:
+                assert len(step.best_bit) == label_bits(mod)
+                survivor = step.bit_survivor_word()
+                md = step.bit_md_word()
+                for sigma in range(8):
+                    byte = (survivor >> (8 * sigma)) & 0xFF
+                    assert byte >> 5 == step.pred[sigma]
+                    assert (byte >> 2) & 7 == step.symbol[sigma] & 7
+                    assert byte & 3 == 0
+                for k in range(8):
+                    byte = (md >> (8 * k)) & 0xFF
+                    if k < label_bits(mod):
+                        assert byte == (step.best_bit[k] << 7) | step.bit_rel[k]
+                        assert step.bit_metric[k][step.best_bit[k]] == min(step.best)
+                        assert step.bit_md[k] >= 0
+                    else:
+                        assert byte == 0
+        for half, steps in ((trellis.LEFT, result.left), (trellis.RIGHT, result.right)):
+            for u, best_label, _ in trace_bits(steps, result.final_states[half]):
+                weak += label(mod, u) != best_label
+        assert weak > 0, mod
+
+
+def test_unknown_rule():
+    burst, _ = make_burst(Source(4), 0, 0, MOD16, 1, 2, 30.0, 8.0, 600.0)
+    try:
+        detect(dataclasses.replace(burst, reliability="per-symbol"))
+    except ValueError:
+        return
+    raise AssertionError("an unknown reliability rule was accepted")
+
+
+def test_fixed_amplitudes():
+    # Fixed amplitudes keep their ratios, and the exponential taps draw as before
+    burst, truth = make_burst(Source(8), 0, 0, MOD32, 1, 2, 16.0, 6.0, 500.0,
+                              wanted_amplitudes=make_vectors.RELIABILITY_CHANNEL.amplitudes)
+    magnitudes = [abs(tap) for tap in truth.wanted_channel]
+    assert abs(sum(value ** 2 for value in magnitudes) - 1.0) < 1e-12
+    for value, amplitude in zip(magnitudes, make_vectors.RELIABILITY_CHANNEL.amplitudes):
+        assert abs(value / magnitudes[0] - amplitude) < 1e-12
+
+
 def test_interferer_phase():
     assert [phase(MOD16, n) for n in range(9)] == [0, 2, 4, 6, 8, 10, 12, 14, 0]
     assert [phase(MOD32, n) for n in range(4)] == [0, 6, 12, 2]
@@ -313,6 +469,37 @@ def test_vectors_deterministic():
         committed = os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex")
         with open(committed) as handle:
             assert handle.read() == text, committed
+
+
+def test_reliability_vectors():
+    # Committed per-bit files equal what the model writes, and each differs from its released
+    # file only in the soft bytes, with the same hard bits in the unsigned format
+    folder = os.path.join(make_vectors.CASES_DIRECTORY, make_vectors.RELIABILITY_DIRECTORY)
+    for name, seed, bursts in make_vectors.CASES:
+        made = make_vectors.make_case(seed, bursts, reliability=trellis.PER_BIT)
+        text = case_text([(burst, result.words) for burst, _, result in made])
+        committed = os.path.join(folder, name + ".hex")
+        with open(committed) as handle:
+            assert handle.read() == text, committed
+        released = read_case(os.path.join(make_vectors.CASES_DIRECTORY, name + ".hex"))
+        for (burst, words), (original, _, result) in zip(released, made):
+            assert dataclasses.replace(original, reliability=trellis.PER_STATE) == burst, name
+            assert len(words) == len(result.words) and words[0] == result.words[0], name
+            if burst.soft_signed:
+                continue
+            for word, other in zip(words[1:], result.words[1:]):
+                assert (word ^ other) & 0xC0C0C0C0 == 0, name
+    for name, seed, bursts in make_vectors.NOISY_CASES:
+        made = make_vectors.make_case(seed, bursts, reliability=trellis.PER_BIT,
+                                      channel=make_vectors.RELIABILITY_CHANNEL)
+        with open(os.path.join(folder, name + ".hex")) as handle:
+            assert handle.read() == case_text([(burst, result.words) for burst, _, result in made])
+        with open(os.path.join(folder, name + "_truth.hex")) as handle:
+            truth = handle.read()
+        assert truth == make_vectors.truth_text(made), name
+        assert len(truth.split()) == 116 * len(bursts), name
+        assert len({(burst.carrier, burst.slot) for burst, _, _ in made}) == len(bursts), name
+        assert {burst.mod for burst, _, _ in made} == {bursts[0][2]}, name
 
 
 def test_schedule():

@@ -1,7 +1,7 @@
 # Joint trellis of one half-burst: branch metrics, add-compare-select, survivors
 
 from fixed import sat, usat
-from symbols import interferer_known, members, phase, sign_bit, subset, wanted_known
+from symbols import interferer_known, label, label_bits, members, phase, sign_bit, subset, wanted_known
 
 STEPS = 61
 STATES = 8
@@ -10,6 +10,10 @@ RIGHT = 1
 START_METRIC = 16384
 NO_RIVAL = 65535
 FIRST_N = {LEFT: 3, RIGHT: 87}
+
+# reliability rules: the rival of each state (releases 1.0 and 1.1) or of each label bit (1.2)
+PER_STATE = "per-state"
+PER_BIT = "per-bit"
 
 
 class Step:
@@ -28,6 +32,10 @@ class Step:
         self.rival_member = []
         self.md = []
         self.rel = []
+        self.bit_metric = []
+        self.best_bit = []
+        self.bit_md = []
+        self.bit_rel = []
         self.metrics_out = []
 
     def survivor_word(self):
@@ -43,6 +51,19 @@ class Step:
         for sigma in range(STATES):
             byte = ((self.rival_member[sigma] & 1) << 7) | self.rel[sigma]
             word |= byte << (8 * sigma)
+        return word
+
+    def bit_survivor_word(self):
+        word = 0
+        for sigma in range(STATES):
+            byte = (self.pred[sigma] << 5) | ((self.symbol[sigma] & 7) << 2)
+            word |= byte << (8 * sigma)
+        return word
+
+    def bit_md_word(self):
+        word = 0
+        for k, (bit, rel) in enumerate(zip(self.best_bit, self.bit_rel)):
+            word |= ((bit << 7) | rel) << (8 * k)
         return word
 
 
@@ -75,6 +96,35 @@ def reliability(best, rival, so_shift):
     return md, min(63, md >> so_shift)
 
 
+def bit_reliability(mod, candidates, so_shift):
+    """Per-bit rule of one step from the candidate metrics of every state (candidates[sigma] in
+    the order c = p * count + m).
+    Returns (G_k(0), G_k(1)) pairs, w_k, md_k and r_k for k = 0 to width - 1."""
+    count = members(mod)
+
+    # smallest candidate for each value of each label bit, starting above any 16-bit metric
+    bit_metric = []
+    for k in range(label_bits(mod)):
+        pair = [1 << 16, 1 << 16]
+        for sigma, metrics in enumerate(candidates):
+            for c, metric in enumerate(metrics):
+                value = (label(mod, 8 * (sigma >> 1) + c % count) >> k) & 1
+                pair[value] = min(pair[value], metric)
+        bit_metric.append(tuple(pair))
+
+    # w_k is the value of the step's best candidate, 0 on a tie
+    best_bit = []
+    bit_md = []
+    bit_rel = []
+    for low, high in bit_metric:
+        bit = 1 if high < low else 0
+        md = min(255, abs(high - low))
+        best_bit.append(bit)
+        bit_md.append(md)
+        bit_rel.append(min(63, md >> so_shift))
+    return bit_metric, best_bit, bit_md, bit_rel
+
+
 def decided_n(half, t):
     return FIRST_N[half] + t
 
@@ -103,7 +153,8 @@ def _signed(term, bit):
     return (-term[0], -term[1]) if bit else term
 
 
-def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift, so_shift):
+def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift, so_shift,
+             rule=PER_STATE):
     """Runs the 61 steps of one half and returns its list of Step records."""
     count = members(mod)
     start_symbols, start_signs = initial_survivor(half, mod, tsc, itsc)
@@ -134,6 +185,7 @@ def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift
 
         # candidates per next state
         new_term = interferer_tables[0][phase(mod, n)]
+        every_candidate = []
         for sigma in range(STATES):
             q = sigma >> 1
             b = sigma & 1
@@ -147,6 +199,7 @@ def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift
                     e_im = sat(base_im - term[1] - interferer_term[1], 13)
                     bm = usat((e_re * e_re + e_im * e_im) >> bm_shift, 12)
                     candidates.append(usat(metrics[p] + bm, 16))
+            every_candidate.append(candidates)
             best, best_index, rival, rival_member = select(candidates, count)
             md, rel = reliability(best, rival, so_shift)
             step.pred.append(best_index // count)
@@ -156,6 +209,10 @@ def run_half(half, x, wanted_tables, interferer_tables, mod, tsc, itsc, bm_shift
             step.rival_member.append(rival_member)
             step.md.append(md)
             step.rel.append(rel)
+
+        if rule == PER_BIT:
+            (step.bit_metric, step.best_bit, step.bit_md,
+             step.bit_rel) = bit_reliability(mod, every_candidate, so_shift)
 
         # survivor update and normalisation
         new_survivors = []
