@@ -141,10 +141,10 @@ running-proof:
 	  { echo "running-proof: the spoiled proof stopped before the proof"; exit 1; }
 	@echo "running-proof: no mark of a stale running reaches an output, spoiled proof failed"
 
-# The grade's placement run comes first, because it is the longest with make -j. The releases
-# are frozen: CI runs their benches without coverage and mutants and leaves their layout to
-# make signoff, since the grade runs the same placement scripts.
-test: grade-ci release-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof \
+# The placement runs of the grade and of release 1.2 come first, because they are the longest
+# with make -j. Releases 1.0 and 1.1 are frozen: CI runs their benches without coverage and
+# mutants and leaves their layout to make signoff, since the grade runs the same placement scripts.
+test: grade-ci reliability-ci release-bench model-test booth-proof clip-proof load-proof bound-proof reset-proof running-proof \
     grade-proofs
 
 # Sign-off of the whole block from a clean checkout: the layout to GDS, the flow's own checks
@@ -154,24 +154,25 @@ OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof running-
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
-# The releases' layouts and the grade's run side by side: release 1.0 and the ECO in one make
-# with THREADS, the grade in another with its own six threads. Each make runs its stages one
-# at a time.
+# The releases' layouts and the grade's run two at a time: release 1.0 and the ECO in one make
+# with THREADS, the grade in another with its own six threads, and release 1.2 in a third with
+# RELIABILITY_THREADS. Each make runs its stages one at a time.
 release-layouts: signoff-layout eco-sources eco-layout eco-views
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-layouts || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) grade-checks $(GRADE_PROOFS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) grade-checks $(GRADE_PROOFS) $(RELIABILITY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	signoff run signoff/jdet.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jdet || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO) || status=1; \
 	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || status=1; \
+	signoff run signoff/$(RELIABILITY).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(RELIABILITY) || status=1; \
 	exit $$status
 
 .PHONY: signoff-layouts release-layouts-one
-signoff-layouts: release-layouts-one grade-layout
+signoff-layouts: release-layouts-one grade-layout reliability-layout
 
 release-layouts-one:
 	$(MAKE) --no-print-directory -j1 release-layouts
@@ -187,3 +188,4 @@ include flow/views.mk
 include flow/trial.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/reliability.mk

@@ -1,5 +1,8 @@
-# Outline, pins and feed points of the 100 MHz grade against release 1.1's abstract and sign-off configuration
+# Outline, pins and feed points of a later layout against release 1.1's abstract and sign-off configuration
 source flow/layout/load.tcl
+
+# Name that the result lines carry (the grade's by default)
+set check_name [expr {[info exists ::env(FLOORPLAN_CHECK)] ? $::env(FLOORPLAN_CHECK) : "check_grade_floorplan"}]
 
 set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_3_dpl.odb"}]
 set abstract $::env(RELEASE_LEF)
@@ -109,12 +112,12 @@ proc feed_lines {path} {
   close $channel
   return $lines
 }
-set grade_feeds [feed_lines $build/reports/2_3_power_sources.toml]
+set placed_feeds [feed_lines $build/reports/2_3_power_sources.toml]
 set release_feeds [feed_lines $release_config]
-result [expr {[llength $release_feeds] == 2 && $grade_feeds eq $release_feeds}] \
+result [expr {[llength $release_feeds] == 2 && $placed_feeds eq $release_feeds}] \
   "feed points of VDD and VSS equal to [file tail $release_config]"
 
 if {$failures > 0} {
   error "$failures floorplan items differ from release 1.1"
 }
-puts "check_grade_floorplan: outline, [dict size $found] pins and feed points as in release 1.1"
+puts "$check_name: outline, [dict size $found] pins and feed points as in release 1.1"
