@@ -154,19 +154,19 @@ OWN_CHECKS := booth-proof clip-proof load-proof bound-proof reset-proof running-
 SIGNOFF_FLAGS ?=
 signoff-layout: $(RESULTS_DIR)/6_final.gds $(REPORT_DIR)/6_final.rpt views
 
-# The releases' layouts and the grade's run two at a time: release 1.0 and the ECO in one make
-# with THREADS, the grade in another with its own six threads, and release 1.2 in a third with
-# RELIABILITY_THREADS. Each make runs its stages one at a time.
-release-layouts: signoff-layout eco-sources eco-layout eco-views
+# The layouts run two at a time: release 1.0 in one make with THREADS, the grade in another
+# with its own six threads, and release 1.2 in a third with RELIABILITY_THREADS. Each make runs
+# its stages one at a time. Release 1.1's functional ECO (flow/eco.mk, make eco-layout) is not
+# part of it, since release 1.2 is a new layout and needs none of the ECO's scripts.
+release-layouts: signoff-layout
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-layouts || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) grade-checks $(GRADE_PROOFS) $(RELIABILITY_CHECKS); do \
+	for check in $(OWN_CHECKS) grade-checks $(GRADE_PROOFS) $(RELIABILITY_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	signoff run signoff/jdet.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/jdet || status=1; \
-	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO) || status=1; \
 	signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || status=1; \
 	signoff run signoff/$(RELIABILITY).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(RELIABILITY) || status=1; \
 	exit $$status

@@ -117,6 +117,81 @@ already covered them.
 |       | is overwritten.                  |          |                                    |                                    |
 +-------+----------------------------------+----------+------------------------------------+------------------------------------+
 
+Per-bit reliability
+-------------------
+
+Release 1.2 replaces the per-state rival of DR-12, which does not reach the
+errors that really happen (DR-R1). Its design, the sections "Bit
+reliabilities" and "Traceback and soft output" of the specification with
+the planned RTL, was read by one reviewer who had only the customer's
+requirements and that plan. The plan then kept five rivals per state, one
+for each label bit. The reviewer checked that update against a direct
+search over 20,000 random steps with heavy ties and saturated metrics, the
+example's bytes, the storage widths and the read schedule of both bursts,
+and found them sound. The findings DR-R2 to DR-R7 led to the pair design
+that release 1.2 carries, which had no second review. The model's tests
+check its arithmetic against a direct search, and the bench checks its
+frames word for word.
+
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| id     | failing case                     | severity | fix                                | covered by                         |
++========+==================================+==========+====================================+====================================+
+| DR-R1  | A 16QAM symbol sent as -1-1j and | high     | Release 1.2: each bit's            | test=mod16 and test=mod32 on the   |
+|        | decided as its nearest neighbour |          | reliability follows the best       | 1.2 bench: noisy16 and noisy32     |
+|        | -1-3j: the neighbour lies in     |          | candidate of the step that decides | frames word for word and at most   |
+|        | another subset, so in another    |          | the other value of that bit, over  | 1% of the bits at 63 wrong (both   |
+|        | state, and is never the decided  |          | every state (w_k, r_k in the       | fail on release 1.1);              |
+|        | state's rival. The flipped bit   |          | metric-difference word).           | model/reliability.py over 40       |
+|        | leaves at 63, as do 18 of 24     |          |                                    | bursts                             |
+|        | wrong bits of one 16 dB burst.   |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R2  | A first plan wrote each step's   | high     | The step's values are taken at     | test=bunched (mixed.hex: 32QAM     |
+|        | bank word 18 cycles after        |          | capture through a compare over the | bursts followed by 16QAM ones,     |
+|        | capture. The last step's write   |          | four lane pairs and the word is    | back to back) and test=workload,   |
+|        | then came after done, when       |          | formed in the write cycle, so the  | every frame checked against the    |
+|        | jdet_ctrl has moved to the next  |          | write, done and the clock gate     | model                              |
+|        | descriptor, so a 32QAM burst     |          | keep release 1.1's timing.         |                                    |
+|        | followed by a 16QAM one wrote    |          |                                    |                                    |
+|        | its right t = 60 survivors with  |          |                                    |                                    |
+|        | the wrong modulation and changed |          |                                    |                                    |
+|        | decisions at n = 143 and 144.    |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R3  | Five 16-bit rivals per state,    | medium   | Each pair of lanes shares one      | check-floorplan in make            |
+|        | their capture copies and a       |          | label per cycle, so one set of     | reliability-place (CI)             |
+|        | second pass grew u_acs from      |          | 13-bit minima per pair (520 flops) |                                    |
+|        | 106,883 to 179,244 um2, and the  |          | and one of step values (130)       |                                    |
+|        | floorplan reached 46.52% of the  |          | replace them: 45.77%.              |                                    |
+|        | fixed core against the check's   |          |                                    |                                    |
+|        | 46%.                             |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R4  | The 1% figure on ten bursts is a | medium   | The figure is stated for one       | model/reliability.py (exit         |
+|        | draw: 6 of 80 seeded groups of   |          | channel, the reset SCALE and 40    | status); the bench's count of bits |
+|        | ten 32QAM bursts exceed 1% while |          | fixed bursts per modulation; the   | at 63                              |
+|        | the long-run share is 0.5%, and  |          | script and the bench fail when no  |                                    |
+|        | at so_shift 3 or more no bit     |          | bit is at 63. The bench's six      |                                    |
+|        | reaches 63, so any rule passes.  |          | bursts a modulation are a          |                                    |
+|        |                                  |          | regression check on fixed data,    |                                    |
+|        |                                  |          | not a measurement.                 |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R5  | With the late write of DR-R2     | low      | No late write (DR-R2).             | test=drops and test=reset_core:    |
+|        | taking a read cycle, every 16QAM |          |                                    | 16QAM PROC 4,939; test=mod32 and   |
+|        | traceback ended one cycle later, |          |                                    | test=workload: 8,958               |
+|        | so PROC moved.                   |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R6  | In 16QAM no candidate differs in | low      | Byte 4 is written as zero in       | make model-test (word layout); the |
+|        | bit 4, so the reduction gave r_4 |          | 16QAM.                             | byte is not visible at the ports   |
+|        | = 63 and metric byte 4 read 0x3F |          |                                    |                                    |
+|        | where the format says zero.      |          |                                    |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+| DR-R7  | Five compares per state beside   | low      | The best loop is release 1.1's.    | Sign-off setup at ss on the        |
+|        | the ACS loop: take drives 102    |          | The pair minima hang off the       | release 1.2 layout                 |
+|        | register loads in place of 41    |          | lanes' sums, and the pair's        |                                    |
+|        | and the broadcast metric's top   |          | smaller candidate is picked by the |                                    |
+|        | bit 119 inputs, costing 0.74 to  |          | two 12-bit branch metrics, since   |                                    |
+|        | 1.70 ns of the loop's slack in   |          | both lanes add the same            |                                    |
+|        | unit synthesis.                  |          | predecessor metric.                |                                    |
++--------+----------------------------------+----------+------------------------------------+------------------------------------+
+
 100 MHz grade
 -------------
 

@@ -415,6 +415,22 @@ loses its wires and a new session finds the access again and routes it. The rele
 repair stage (flow/layout/eco.tcl) then times the result at three corners
 and repairs it to the release's stage margins.
 
+Release 1.2
+-----------
+
+Release 1.2 (``jdet-reliability``) is a new layout of the whole block, not
+an ECO, since its per-bit reliability adds about 430 registers and 4,800
+cells to the ACS. A make of its own runs the release's stage rules with
+build/jdet-reliability as the results folder and build/jdet-reliability/src
+as the sources (the release's RTL with eco/soft_signed.patch and
+reliability/rtl.patch). Every other setting is release 1.0's: constraints,
+synthesis target, floorplan script and outline, pins, macro places, power
+grid and feed points, stage margins, and eight threads
+(``RELIABILITY_THREADS``). ``make reliability-floorplan`` holds the placed
+outline, pins and feed points to release 1.1's abstract, and ``make
+reliability-signoff`` builds the layout and views, runs the own checks and
+proofs on it and then sign-off (flow/reliability.mk).
+
 100 MHz grade
 -------------
 

@@ -724,6 +724,23 @@ the tables' ``sin_bits``, which sign-off proved equivalent on the release
 RTL but left undecided on the patched one. Every load sets ``sin_bits``
 before it is used, so no test can reach it.
 
+For release 1.2 the bench takes reliability/jdet_tb.patch on top of
+release 1.1's, reads the vectors of tests/cases/reliability and keeps its
+twelve runs. After their own bursts, ``mod16`` and ``mod32`` send the six
+bursts of noisy16.hex or noisy32.hex, on the reliability channel at 16 dB,
+check every frame word for word, and count the soft bits at reliability 63
+against the true labels of noisy16_truth.hex and noisy32_truth.hex. A run
+fails when more than 1% of those bits are wrong, or when no bit is at 63.
+Release 1.2 gives 2 wrong of 1,381 (16QAM) and 4 of 605 (32QAM). Release
+1.1's RTL fails both runs, on the frames and on the counts (202 of 2,718
+and 686 of 3,013). Sign-off's checks of the release 1.2 bench (``make
+reliability-bench``) give 98.8% of the lines and 96.6% of the branches, and
+the draw catches 28 of 30 general mutants and 17 of 20 in control logic.
+Both drawn mutants in the new logic are caught. The survivors are the
+release's own (bit 15 of a candidate, the estimator's shift, the tables'
+``load`` and ``sin_bits``, the ACS ``running`` flag), and ``make
+reliability-proofs`` runs the release's proofs on the patched RTL.
+
 The mutant draw of sign-off catches 28 of 30 general mutants and 18 of 20
 in control logic (the RTL of the last freeze). The survivors cannot change
 an output from a reachable state. Two are proved so, each by a proof with a
