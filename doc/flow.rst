@@ -436,13 +436,15 @@ proofs on it and then sign-off (flow/reliability.mk).
 
 The grade ``jdet100`` runs the release's stage rules a second time, in a
 make of its own with the grade's results folder (build/jdet100), sources
-(build/jdet100/src, the release's RTL with eco/soft_signed.patch and
-jdet100/rtl.patch), functional SDC (constraints/jdet100/func.sdc) and
+(build/jdet100/src, the release's RTL with eco/soft_signed.patch,
+reliability/rtl.patch and jdet100/rtl.patch), functional SDC
+(constraints/jdet100/func.sdc) and these settings:
+
 ========================== ================ ========================= ============================================================
 setting                    release          grade                     effect
 ========================== ================ ========================= ============================================================
 ``ABC_DELAY_PS``           10000            7400                      synthesis delay target at ss, in ps
-``CLOCK_GATE_DATA_ENABLE`` none             ACS ``best*``, ``rival*`` registers that keep a data enable
+``CLOCK_GATE_DATA_ENABLE`` none             ACS ``best*``             registers that keep a data enable
 ``MARGINS``                flow/margins.tcl flow/jdet100/margins.tcl  stage margins
 ``CTS_GATE_MAX_SINKS``     0                64                        gates copied to at most this many registers
 ``CTS_TRIM_WINDOW``        0                0.5                       late delay chains taken out after the tree, in ns

@@ -933,16 +933,17 @@ path beyond 5% on either. The final run's figure is in the README.
 The grade ``jdet100`` is the same detector closed at 10.0 ns at
 ss_100C_1v60, for a baseband chip that clocks the detector, the derotator
 and the decoder from one 100 MHz clock. Everything that a user of the block
-sees stays as in release 1.1: ports, registers, the frame format with the
-signed soft output, the latency of exactly 11,000 cycles, the cycle counts
+sees stays as in release 1.2: ports, registers, the frame format with the
+signed soft output and the per-bit reliability, the latency of exactly
+11,000 cycles, the cycle counts
 of every unit and so the PROC figures, the outline (2,679.04 x 1,675.52 um),
 every pin position and the supply feed points. The carrier field stays two
 bits wide, so the grade serves the same four carriers. Only the core clock
 is shorter, and the clock insertion delay, which the chip balances its
 neighbours to, is the grade's own (see the integration notes).
 
-The grade's RTL is release 1.1's patched copy with one more patch,
-jdet100/rtl.patch, and its bench is the released one. Every change below
+The grade's RTL is release 1.2's patched copy with one more patch,
+jdet100/rtl.patch, and its bench is release 1.2's. Every change below
 answers a path class of the trial profile (run record "100 MHz trial
 profile"), in which release 1.1's RTL went through release 1.0's flow at
 10 ns.
@@ -1066,16 +1067,19 @@ Each unit's change, with the class of the trial that it answers:
   path metric and branch metric, the compare beside the add, the select. The
   burst buffer words load in fetch cycles 3 and 4 and the sample is scaled
   in cycle 5 instead of 4, which the base values first read in cycle 9. The
-  registers whose enable is the loop's compare (``best``, ``best_index``,
-  ``rival``, ``rival_member``) keep a data enable in synthesis
-  (``CLOCK_GATE_DATA_ENABLE``), because behind a gate the compare would have
-  to meet the gate's clock, about 1 ns ahead of the registers' own.
+  registers whose enable is the loop's compare (``best``, ``best_index``)
+  keep a data enable in synthesis (``CLOCK_GATE_DATA_ENABLE``), because
+  behind a gate the compare would have to meet the gate's clock, about 1 ns
+  ahead of the registers' own. The pair minima of the per-bit reliability
+  (``pair_low``) have the same kind of enable and are gated, which the
+  grade's next layout has to time.
 
 ``jdet_traceback`` (traceback read, -0.18 ns)
   The 64-bit survivor and metric-difference words go into ``sv_word`` and
   ``md_word`` straight from the macros, at the edge where ``state`` and
-  ``members`` used to load. ``members``, ``subset``, ``rival_low`` and
-  ``rel`` are picked from these registers by ``state`` in the next cycle,
+  ``members`` used to load. ``members`` and ``subset`` are picked from
+  these registers by ``state``, and w_k and r_k taken from ``md_word``, in
+  the next cycle,
   and are valid in the same cycle as before. ``state`` takes its next value
   one cycle later than before (flag ``fresh``), which no read depends on,
   because the read address follows the symbol count alone. The writes to the
@@ -1124,8 +1128,11 @@ synthesis maps for that (``ABC_DELAY_PS`` = 7400). Mapped for 6.0 ns, which
 left every class of the grade's RTL 1.75 ns or more of ideal-clock slack,
 the netlist grew to 70,900 cells and 2.02 mm2, and the utilization at the
 floorplan rose to 46.9%, past the bound of 46% that holds the growth in the
-fixed outline. Mapped for 7.4 ns it has 64,498 cells and 1.97 mm2, and the
-utilization is 45.9%. After the tree, the
+fixed outline. Mapped for 7.4 ns it had 64,498 cells and 1.97 mm2, and the
+utilization was 45.9%. With release 1.2's per-bit reliability it has
+69,505 cells and 2.01 mm2, and the utilization is 46.85%, past the bound,
+so the grade's placement fails its floorplan check until the grade is
+sized again (mapped for 8.5 ns it is still 46.28%). After the tree, the
 stage margins are those of release 1.0 scaled by 0.8, the ratio of the
 periods, since each covers an estimate error that grows with the length of
 the paths. Placement keeps the release's 0.50 ns, because with ideal clocks

@@ -23,7 +23,7 @@ $(RELIABILITY_HASH)/rtl_sources.sha256: $(RELIABILITY_RTL_PATCHES) $(RELEASE_RTL
 $(RELIABILITY_SRC)/rtl.sha256 $(RELIABILITY_RTL) &: $(RELIABILITY_HASH)/rtl_sources.sha256
 	@rm -rf $(RELIABILITY_SRC)/rtl && mkdir -p $(RELIABILITY_SRC)
 	@cp -r rtl $(RELIABILITY_SRC)/
-	@$(foreach patch,$(RELIABILITY_RTL_PATCHES),echo "patch $(patch)"; patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch);)
+	@$(foreach patch,$(RELIABILITY_RTL_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch) &&) true
 	@cp $< $(RELIABILITY_SRC)/rtl.sha256
 
 $(RELIABILITY_HASH)/tb_sources.sha256: $(RELIABILITY_TB_PATCHES) tb/jdet_tb.sv FORCE
@@ -33,7 +33,7 @@ $(RELIABILITY_HASH)/tb_sources.sha256: $(RELIABILITY_TB_PATCHES) tb/jdet_tb.sv F
 $(RELIABILITY_SRC)/tb.sha256: $(RELIABILITY_HASH)/tb_sources.sha256
 	@rm -rf $(RELIABILITY_SRC)/tb && mkdir -p $(RELIABILITY_SRC)
 	@cp -r tb $(RELIABILITY_SRC)/
-	@$(foreach patch,$(RELIABILITY_TB_PATCHES),echo "patch $(patch)"; patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch);)
+	@$(foreach patch,$(RELIABILITY_TB_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch) &&) true
 	@cp $< $@
 
 reliability-sources: $(RELIABILITY_SRC)/rtl.sha256 $(RELIABILITY_SRC)/tb.sha256

@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/reliability"
     ],
     "seconds": 6,
     "plusargs": [

@@ -1,4 +1,4 @@
-# JDET 100 MHz grade sign-off configuration, on release 1.1's RTL with the grade's patch
+# JDET 100 MHz grade sign-off configuration, on release 1.2's RTL with the grade's patch
 name = "jdet100"
 include = "signoff/jdet100.limits.toml"
 design = "$design"
