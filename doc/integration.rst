@@ -473,6 +473,39 @@ threads it took 5,254 s in the run ``signoff-clean``. The time varies with
 the machine: the same run on another machine of the same kind took 2 h
 44 min, with detailed route at 1,662 s against 941 s.
 
+Release 1.2
+-----------
+
+Release 1.2 (``jdet-reliability``) is the block to take: it carries the
+per-bit reliability, which releases 1.0 and 1.1 lack (JDET specification,
+"Bit reliabilities"). It is a new layout in the same outline, with every pin
+on the same layer and at the same position and the same supply feed points
+as release 1.1, which ``make reliability-floorplan`` compares with release
+1.1's abstract and sign-off configuration. Its ports, registers, port
+budgets, modes and scan chains are those of release 1.1, and its views are
+in views/jdet-reliability. Its clock tree is its own, so the chip balances
+its neighbours to the figures below (block report of the layout
+``rel-1.2``, register and SRAM clock pins, extracted parasitics of each
+corner):
+
+============ ============== ======= ======= ======= ========
+clock        corner         least   mean    most    spread
+============ ============== ======= ======= ======= ========
+``clk_core`` ss_100C_1v60   5.508   6.049   6.902   1.395
+``clk_core`` tt_025C_1v80   3.016   3.357   3.844   0.828
+``clk_core`` ff_n40C_1v95   1.947   2.217   2.558   0.611
+``hclk``     ss_100C_1v60   1.572   1.683   1.739   0.167
+``hclk``     tt_025C_1v80   0.856   0.932   0.958   0.102
+``hclk``     ff_n40C_1v95   0.570   0.628   0.652   0.082
+============ ============== ======= ======= ======= ========
+
+Against release 1.0 the mean ``clk_core`` arrival is 0.23 ns later at ss and
+0.09 ns later at ff. The worst of the 105 ``clk_core`` port registers sits
+0.30 ns from the mean at ss (bound 0.5 ns). The other figures of this
+document (power, IR drop, port slacks) are release 1.0's. Release 1.2's own
+are in its sign-off record (runs/signoff.csv) and its run record
+"Per-bit reliability (release 1.2)".
+
 100 MHz grade
 -------------
 
@@ -489,6 +522,8 @@ the decoder's and the fabric's clocks to the grade's mean arrival and not to
 release 1.1's. The grade is not signed off, so the figures below are those
 of its final database ``jdet100-p8`` as the block report gives them, with
 the extracted parasitics of each corner (register and SRAM clock pins).
+That database carries release 1.1's function. The grade's sources now carry
+release 1.2's, and its layout has not been done again.
 
 ============ ============== ======= ======= ======= ========
 clock        corner         least   mean    most    spread

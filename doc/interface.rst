@@ -143,7 +143,12 @@ The soft bytes of a frame come in one of two formats, which the burst took
 with the rest of its configuration at its first sample (see
 "Configuration"). Header bit 7 gives the frame's format. The hard bit and
 the 6-bit reliability rel of a label bit are the same in both (JDET
-specification, "Traceback and soft output").
+specification, "Bit reliabilities" and "Traceback and soft output"). From
+release 1.2, rel of a bit measures how far the best candidate that decides
+the other value of the bit lies behind the best one, over every state, and
+is 0 where the traced path disagrees with the step's best candidate.
+Releases 1.0 and 1.1 take rel from a rival inside the decided state only,
+and send most wrong bits at rel 63.
 
 ========= ========== ================================= ==========================
 format    header [7] soft byte                         examples

@@ -46,6 +46,10 @@ jdet100-p6        global route +0.307   0.000   +0.013   0          n/a   49.2%,
 jdet100-p6        routed       +0.240   0.000   -0.006   0          n/a   router markers 0; repair stopped (RSZ-0074)
 jdet100-p8        clock tree   +0.373   0.000   +0.044   n/a        n/a   tree trial on p6's placement
 jdet100-p8        routed       +0.558   0.000   +0.050   0          n/a   49.1%, 70,704 cells
+rel-1.2           placement    +0.521   0.000   n/a      n/a        n/a   45.77%, 61,882 cells
+rel-1.2           clock tree   +0.475   0.000   +0.040   n/a        n/a   48.8%, 65,399 cells
+rel-1.2           global route +0.697   0.000   +0.043   0          n/a   49.2%, 68,769 cells
+rel-1.2           routed       +0.887   0.000   +0.050   0          0     49.2%, 68,988 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -85,3 +89,7 @@ Rows named ``jdet100-*`` are the 100 MHz grade, timed at 10.0 ns with constraint
 record "100 MHz grade: synthesis, placement and the clock tree"). Their utilization at
 placement is the floorplan check's, and ``jdet100-p4``'s WNS is that of ``res_ready`` with
 the SDC read again after repair, as sign-off reads it.
+
+Rows named ``rel-1.2`` are release 1.2, the per-bit reliability, laid out from a clean clone
+with release 1.0's flow and settings (run record "Per-bit reliability (release 1.2)"). Its
+routed row gives sign-off's figures and DRC count.
