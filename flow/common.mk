@@ -57,3 +57,48 @@ hash_inputs = @sh flow/hash.sh $@ $(1) -- $(filter-out FORCE,$^)
 
 .PHONY: FORCE
 FORCE:
+
+# Stage targets of a layout that a second make builds in its own folder: $(1) the prefix of the
+# targets, $(2) the variable that holds that make's command line
+define second_make_stages
+$(1)-synth: $(1)-sources
+	$$($(2)) synth
+
+$(1)-place: $(1)-synth
+	$$($(2)) place check-floorplan check-floorplan-spoiled
+
+$(1)-cts $(1)-grt $(1)-drt: $(1)-synth
+	$$($(2)) $$(subst $(1)-,,$$@)
+
+$(1)-layout: $(1)-synth
+	$$($(2)) signoff-layout
+
+$(1)-views: $(1)-layout
+endef
+
+# Patched copies of the RTL and the bench in $(2)/src, made by $(1)-sources: $(3) the RTL's
+# patches and $(4) the bench's, applied in order. A patch that does not apply exactly stops the
+# build, and the copies are made again only when the content of a patch or source changes.
+define patched_sources
+$(2)/hash/rtl_sources.sha256: $(3) $(RELEASE_RTL) FORCE
+	@mkdir -p $(2)/hash
+	$$(call hash_inputs)
+
+$(2)/src/rtl.sha256 $(patsubst rtl/%,$(2)/src/rtl/%,$(RELEASE_RTL)) &: $(2)/hash/rtl_sources.sha256
+	@rm -rf $(2)/src/rtl && mkdir -p $(2)/src
+	@cp -r rtl $(2)/src/
+	@$(foreach patch,$(3),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(2)/src < $(patch) &&) true
+	@cp $$< $(2)/src/rtl.sha256
+
+$(2)/hash/tb_sources.sha256: $(4) tb/jdet_tb.sv FORCE
+	@mkdir -p $(2)/hash
+	$$(call hash_inputs)
+
+$(2)/src/tb.sha256: $(2)/hash/tb_sources.sha256
+	@rm -rf $(2)/src/tb && mkdir -p $(2)/src
+	@cp -r tb $(2)/src/
+	@$(foreach patch,$(4),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(2)/src < $(patch) &&) true
+	@cp $$< $$@
+
+$(1)-sources: $(2)/src/rtl.sha256 $(2)/src/tb.sha256
+endef

@@ -11,37 +11,16 @@ GRADE_SRC := $(GRADE_DIR)/src
 
 # Proofs of mutants that change no output of the grade, run by make signoff
 GRADE_PROOFS := grade-proofs
-GRADE_HASH := $(GRADE_DIR)/hash
 
 .PHONY: grade-sources grade-trial grade-profile
 
 # Patched copies of the RTL and the bench
 # The RTL is release 1.2's patched copy with the grade's own patch on top. The bench is the
 # released one with the patches of releases 1.1 and 1.2, and the grade's bench patch where there
-# is one. A patch that does not apply exactly stops the build.
-GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RELEASE_RTL))
+# is one.
 GRADE_RTL_PATCHES := eco/soft_signed.patch reliability/rtl.patch jdet100/rtl.patch
 GRADE_TB_PATCHES := eco/jdet_tb.patch reliability/jdet_tb.patch $(wildcard jdet100/jdet_tb.patch)
-
-$(GRADE_HASH)/rtl_sources.sha256: $(GRADE_RTL_PATCHES) $(RELEASE_RTL) FORCE
-	$(call hash_inputs)
-
-$(GRADE_SRC)/rtl.sha256 $(GRADE_RTL) &: $(GRADE_HASH)/rtl_sources.sha256
-	@rm -rf $(GRADE_SRC)/rtl && mkdir -p $(GRADE_SRC)
-	@cp -r rtl $(GRADE_SRC)/
-	@$(foreach patch,$(GRADE_RTL_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(GRADE_SRC) < $(patch) &&) true
-	@cp $< $(GRADE_SRC)/rtl.sha256
-
-$(GRADE_HASH)/tb_sources.sha256: $(GRADE_TB_PATCHES) tb/jdet_tb.sv FORCE
-	$(call hash_inputs)
-
-$(GRADE_SRC)/tb.sha256: $(GRADE_HASH)/tb_sources.sha256
-	@rm -rf $(GRADE_SRC)/tb && mkdir -p $(GRADE_SRC)
-	@cp -r tb $(GRADE_SRC)/
-	@$(foreach patch,$(GRADE_TB_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(GRADE_SRC) < $(patch) &&) true
-	@cp $< $@
-
-grade-sources: $(GRADE_SRC)/rtl.sha256 $(GRADE_SRC)/tb.sha256
+$(eval $(call patched_sources,grade,$(GRADE_DIR),$(GRADE_RTL_PATCHES),$(GRADE_TB_PATCHES)))
 
 
 # Trial: release 1.1's RTL with the release's synthesis, floorplan, placement and tree, timed
@@ -98,19 +77,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) $(GRADE_SPEF) TH
 .PHONY: grade-synth grade-place grade-cts grade-grt grade-drt grade-layout grade-views grade-bench grade-early grade-checks grade-floorplan \
   grade-floorplan-spoiled grade-ci grade-signoff
 
-grade-synth: grade-sources
-	$(GRADE_MAKE) synth
-
-grade-place: grade-synth
-	$(GRADE_MAKE) place check-floorplan check-floorplan-spoiled
-
-grade-cts grade-grt grade-drt: grade-synth
-	$(GRADE_MAKE) $(subst grade-,,$@)
-
-grade-layout: grade-synth
-	$(GRADE_MAKE) signoff-layout
-
-grade-views: grade-layout
+$(eval $(call second_make_stages,grade,GRADE_MAKE))
 
 # Bench, coverage and mutants of the grade's RTL, and its placed database before routing
 grade-bench: grade-sources

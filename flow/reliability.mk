@@ -4,39 +4,15 @@
 RELIABILITY := jdet-reliability
 RELIABILITY_DIR := $(BUILD_DIR)/$(RELIABILITY)
 RELIABILITY_SRC := $(RELIABILITY_DIR)/src
-RELIABILITY_HASH := $(RELIABILITY_DIR)/hash
 
 .PHONY: reliability-sources reliability-bench
 
 # Patched copies of the RTL and the bench
 # The RTL is release 1.1's patched copy with reliability/rtl.patch on top, and the bench is the
-# released one with release 1.1's patch and reliability/jdet_tb.patch. A patch that does not
-# apply exactly stops the build.
-RELIABILITY_RTL := $(patsubst rtl/%,$(RELIABILITY_SRC)/rtl/%,$(RELEASE_RTL))
+# released one with release 1.1's patch and reliability/jdet_tb.patch.
 RELIABILITY_RTL_PATCHES := eco/soft_signed.patch reliability/rtl.patch
 RELIABILITY_TB_PATCHES := eco/jdet_tb.patch reliability/jdet_tb.patch
-
-$(RELIABILITY_HASH)/rtl_sources.sha256: $(RELIABILITY_RTL_PATCHES) $(RELEASE_RTL) FORCE
-	@mkdir -p $(RELIABILITY_HASH)
-	$(call hash_inputs)
-
-$(RELIABILITY_SRC)/rtl.sha256 $(RELIABILITY_RTL) &: $(RELIABILITY_HASH)/rtl_sources.sha256
-	@rm -rf $(RELIABILITY_SRC)/rtl && mkdir -p $(RELIABILITY_SRC)
-	@cp -r rtl $(RELIABILITY_SRC)/
-	@$(foreach patch,$(RELIABILITY_RTL_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch) &&) true
-	@cp $< $(RELIABILITY_SRC)/rtl.sha256
-
-$(RELIABILITY_HASH)/tb_sources.sha256: $(RELIABILITY_TB_PATCHES) tb/jdet_tb.sv FORCE
-	@mkdir -p $(RELIABILITY_HASH)
-	$(call hash_inputs)
-
-$(RELIABILITY_SRC)/tb.sha256: $(RELIABILITY_HASH)/tb_sources.sha256
-	@rm -rf $(RELIABILITY_SRC)/tb && mkdir -p $(RELIABILITY_SRC)
-	@cp -r tb $(RELIABILITY_SRC)/
-	@$(foreach patch,$(RELIABILITY_TB_PATCHES),echo "patch $(patch)" && patch -p1 -F 0 -s -d $(RELIABILITY_SRC) < $(patch) &&) true
-	@cp $< $@
-
-reliability-sources: $(RELIABILITY_SRC)/rtl.sha256 $(RELIABILITY_SRC)/tb.sha256
+$(eval $(call patched_sources,reliability,$(RELIABILITY_DIR),$(RELIABILITY_RTL_PATCHES),$(RELIABILITY_TB_PATCHES)))
 
 reliability-bench: reliability-sources
 	signoff run signoff/$(RELIABILITY).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -62,19 +38,7 @@ RELIABILITY_ENV := $(RELIABILITY_SETTINGS) THREADS=$(RELIABILITY_THREADS) LOG_DI
   reliability-views reliability-early reliability-floorplan reliability-floorplan-spoiled reliability-checks \
   reliability-proofs reliability-ci reliability-signoff
 
-reliability-synth: reliability-sources
-	$(RELIABILITY_MAKE) synth
-
-reliability-place: reliability-synth
-	$(RELIABILITY_MAKE) place check-floorplan check-floorplan-spoiled
-
-reliability-cts reliability-grt reliability-drt: reliability-synth
-	$(RELIABILITY_MAKE) $(subst reliability-,,$@)
-
-reliability-layout: reliability-synth
-	$(RELIABILITY_MAKE) signoff-layout
-
-reliability-views: reliability-layout
+$(eval $(call second_make_stages,reliability,RELIABILITY_MAKE))
 
 # Placed database before routing
 reliability-early: reliability-place
