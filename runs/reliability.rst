@@ -91,6 +91,15 @@ minutes and gave::
 
     SIGNOFF PASS jdet-reliability: 29 passed; not applicable: lock, frozen, levels, faults, record
 
+With the recorded figures committed (e12a17c), the clone took them and
+``signoff run signoff/jdet-reliability.toml -j 8 --release`` on the same build
+gave::
+
+    SIGNOFF PASS jdet-reliability: 30 passed; not applicable: lock, frozen, levels, faults
+
+At the README's commit (59e3056) the clone's ``make reliability-layout``
+found every stage up to date.
+
 ============================== ==========================================
 figure                         sign-off of ``rel-1.2``
 ============================== ==========================================

@@ -27,6 +27,9 @@ constraints. The clone then took the committed views and documents (commit 29856
 checks ran beside `signoff run signoff/jdet-reliability.toml -j 8 --record`, judged by signoff
 1.6d (figures in runs/signoff.csv). The verdict is **SIGNOFF PASS**:
 `SIGNOFF PASS jdet-reliability: 29 passed; not applicable: lock, frozen, levels, faults, record`.
+The same build judged with `--release` at commit e12a17c, against the recorded figures, gives
+`SIGNOFF PASS jdet-reliability: 30 passed; not applicable: lock, frozen, levels, faults`. The
+lock check does not apply in a clone outside the project's own folder.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -59,7 +62,7 @@ derate, and power and IR drop on its assumed 6 mW, so those figures are estimate
 | 1.0 | fcd71d6 | first sign-off of the block | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml --release` on the build of `signoff-clean` |
 | 1.0.1 | 78ebdaa | views with the block's derates, pin limits and antenna data; bench checks of the double drop and the disable edge; proofs of two mutants | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `make signoff THREADS=8 SIGNOFF_FLAGS=--release` on the release 1.0 build (run record "Views with the block's sign-off timing") |
 | 1.1 | a85b73b | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database | `SIGNOFF PASS jdet-soft-signed: 32 passed` | `signoff run signoff/jdet-soft-signed.toml --release` on `eco-7` (run record "Signed soft output as a functional ECO") |
-| 1.2 | 5194134 (layout), e12a17c (record) | per-bit reliability, as a new layout in the same outline and pins | `SIGNOFF PASS jdet-reliability: 29 passed; not applicable: lock, frozen, levels, faults, record` | `rel-1.2`, above; RELEASE_VERDICT |
+| 1.2 | 5194134 (layout), e12a17c (record) | per-bit reliability, as a new layout in the same outline and pins | `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: lock, frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 8 --release` on the clean clone's build of `rel-1.2` at e12a17c; at 59e3056 the clone's `make reliability-layout` found nothing to redo |
 | 2.0 (in work) | see below | the 100 MHz grade `jdet100`: release 1.2's function at 10 ns in release 1.1's outline | not signed off: items in signoff/pending | no sign-off of the grade's present sources |
 
 A release holds the GDS, the abstract LEF and Liberty models (views/), the final netlists with
