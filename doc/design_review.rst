@@ -210,8 +210,8 @@ insertion plan (3.2 to 3.3 ns), the SRAM write paths after the lead (about
 | DR-G1  | A port path keeps its absolute   | high     | Port classes in the trial profile. | Run record "100 MHz trial profile" |
 |        | budget and loses the whole 2.5   |          | Every register that res_ready      | (+0.14 and +1.02 ns after the tree |
 |        | ns: res_ready into the output    |          | reaches selects between next       | at 10 ns) and the grade's routed   |
-|        | queue went from +1.55 to about   |          | values prepared from registered    | run per class; the locked bench on |
-|        | -0.95 ns and smp_itsc through    |          | state. The sample port keeps the   | the grade's RTL                    |
+|        | queue went from +1.55 to about   |          | values prepared from registered    | run per class; the bench of release|
+|        | -0.95 ns and smp_itsc through    |          | state. The sample port keeps the   | 1.2 on the grade's RTL             |
 |        | the header check from +2.21 to   |          | release's six-level form, which    |                                    |
 |        | about -0.29 ns (plan estimates   |          | mapped faster than three one-      |                                    |
 |        | for the routed block).           |          | select forms (2.4 to 2.6 against   |                                    |
@@ -226,8 +226,8 @@ insertion plan (3.2 to 3.3 ns), the SRAM write paths after the lead (about
 |        | loses hold at the decoder.       |          |                                    | clock table from the grade's block |
 |        |                                  |          |                                    | report                             |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
-| DR-G3  | A first draft sold the grade as  | high     | Same four carriers, same ports and | The locked bench; no carrier code  |
-|        | a five-carrier part, which the   |          | frame format.                      | is added                           |
+| DR-G3  | A first draft sold the grade as  | high     | Same four carriers, same ports and | The bench of release 1.2; no       |
+|        | a five-carrier part, which the   |          | frame format.                      | carrier code is added              |
 |        | two-bit carrier field cannot     |          |                                    |                                    |
 |        | name.                            |          |                                    |                                    |
 +--------+----------------------------------+----------+------------------------------------+------------------------------------+
