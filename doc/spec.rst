@@ -286,8 +286,9 @@ with reliability 0.
 For example, take a 32QAM step whose best candidate decides u = 8 (label
 00000). The best candidate with a 1 in bit 1 (label 00010) is 2 higher, the
 best with a 1 in bit 4 (label 10000, in another state) is 5 higher, and every
-candidate with a 1 in bit 0, 2 or 3 is at least 63 higher. With ``so_shift`` = 0, w is 00000 and
-r_4 to r_0 are 5, 63, 63, 2 and 63. A traceback through u = 8 sends the soft
+candidate with a 1 in bit 0, 2 or 3 is at least 63 higher. With
+``so_shift`` = 0, w is 00000 and r_4 to r_0 are 5, 63, 63, 2 and 63. A
+traceback through u = 8 sends the soft
 bytes 0x05, 0x3F, 0x3F, 0x02 and 0x3F, and one through a state that decided
 u = 9 (label 00010) sends 0x05, 0x3F, 0x3F, 0x80 and 0x3F.
 
