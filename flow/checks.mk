@@ -78,7 +78,14 @@ gds-antennas: $(RESULTS_DIR)/6_final.gds
 	  --report $(REPORT_DIR)/7_gds_antennas.rpt > $(LOG_DIR)/7_gds_antennas.log 2>&1; status=$$?; \
 	  tail -n 1 $(REPORT_DIR)/7_gds_antennas.rpt 2>/dev/null || tail -n 5 $(LOG_DIR)/7_gds_antennas.log; exit $$status
 
-# The check on three small layouts, two of which must fail on met3
+# The check on three small layouts, two of which must fail on met3, and the prediction from
+# guides on four nets, of which only the long met3 run to a cell's gate is over the share: a
+# short run, a run into a macro pin on met4 and a run to a diode alone are not
+PREDICTION_CASES := tests/cases/antenna/prediction
+PREDICT_CASE = $(KLAYOUT_PYTHON) scripts/predict_antennas.py --pins $(PREDICTION_CASES)/cases.pins \
+  --tech-lef $(ANTENNA_LEF) --lef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef --lef $(PREDICTION_CASES)/case_macro.lef \
+  --fraction 0.85
+
 antenna-cases:
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "antenna-cases: PYTHON_EXE names no Python with the klayout module"; exit 1; }
 	@mkdir -p $(ANTENNA_CASES)
@@ -92,4 +99,17 @@ antenna-cases:
 	  if [ "$$got" = "$$want" ] && [ $$rc = $$code ]; then \
 	    echo "antenna case $$name: $$got as expected"; \
 	  else echo "antenna case $$name: $$got (exit $$rc), expected $$want"; status=1; fi; \
-	done; exit $$status
+	done; \
+	$(PREDICT_CASE) --guides $(PREDICTION_CASES)/cases.guide --report $(ANTENNA_CASES)/prediction.rpt \
+	  --nets $(ANTENNA_CASES)/prediction.nets > $(ANTENNA_CASES)/prediction.log 2>&1 || status=1; \
+	if [ "$$(cut -d' ' -f1,2 $(ANTENNA_CASES)/prediction.nets 2>/dev/null)" = "met3 long_met3" ] && \
+	    grep -q "^predicted antenna: 1 groups on 1 nets" $(ANTENNA_CASES)/prediction.rpt; then \
+	  echo "antenna prediction: long_met3 alone over the share, as expected"; \
+	else echo "antenna prediction: expected long_met3 alone on met3"; cat $(ANTENNA_CASES)/prediction.log; status=1; fi; \
+	if $(PREDICT_CASE) --guides $(PREDICTION_CASES)/bad.guide --report $(ANTENNA_CASES)/prediction_bad.rpt \
+	    --nets $(ANTENNA_CASES)/prediction_bad.nets > $(ANTENNA_CASES)/prediction_bad.log 2>&1; then \
+	  echo "antenna prediction passed a guide file with a broken line"; status=1; \
+	elif grep -q "bad.guide:4: cannot read" $(ANTENNA_CASES)/prediction_bad.log; then \
+	  echo "antenna prediction: broken guide line rejected, as expected"; \
+	else echo "antenna prediction failed on the broken guide file, but not on its line"; status=1; fi; \
+	exit $$status

@@ -86,8 +86,26 @@ $(HASH_DIR)/cts.sha256: flow/layout/cts.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/3_3_d
 $(RESULTS_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha256
 	$(call run_stage,flow/layout/cts.tcl,4_1_cts)
 
-$(HASH_DIR)/grt.sha256: flow/layout/grt.tcl $(ROUTE_COMMON) $(RESULTS_DIR)/4_1_cts.odb FORCE
+# Gate and diffusion area behind the SRAM's input pins, from its GDS, for the antenna prediction
+SRAM_ANTENNA_AREAS := $(TECH_DIR)/$(SRAM)_antenna_areas.txt
+ANTENNA_SHARE ?= 0.85
+export SRAM_ANTENNA_AREAS ANTENNA_SHARE
+
+$(TECH_DIR)/sram_antenna.sha256: scripts/macro_antenna_areas.py scripts/check_gds_antennas.py $(KIT_SRAM)/gds/$(SRAM).gds \
+    $(TECH_DIR)/$(SRAM).lef FORCE
 	$(call hash_inputs)
+
+$(SRAM_ANTENNA_AREAS): $(TECH_DIR)/sram_antenna.sha256
+	@echo "macro_antenna_areas.py $@"
+	@$(KLAYOUT_PYTHON) scripts/macro_antenna_areas.py --gds $(KIT_SRAM)/gds/$(SRAM).gds --lef $(TECH_DIR)/$(SRAM).lef \
+	  --macro $(SRAM) --out $@ > $(TECH_DIR)/sram_antenna.log 2>&1 || { rm -f $@; tail -n 20 $(TECH_DIR)/sram_antenna.log; exit 1; }
+
+# Global route, with antenna buffers on the nets that its guides put near the rule
+ANTENNA_PREDICTION := flow/layout/antenna_buffers.tcl scripts/predict_antennas.py scripts/check_gds_antennas.py \
+    $(ANTENNA_LEF) $(SRAM_ANTENNA_AREAS)
+
+$(HASH_DIR)/grt.sha256: flow/layout/grt.tcl $(ROUTE_COMMON) $(ANTENNA_PREDICTION) $(RESULTS_DIR)/4_1_cts.odb FORCE
+	$(call hash_inputs,ANTENNA_SHARE=$(ANTENNA_SHARE))
 
 $(RESULTS_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha256
 	$(call run_stage,flow/layout/grt.tcl,5_1_grt)
@@ -123,7 +141,8 @@ $(RESULTS_DIR)/5_3_eco.odb: $(HASH_DIR)/eco.sha256
 	$(call run_stage,flow/layout/eco.tcl,5_3_eco)
 
 # Antenna repair on the routed database, judged on its GDS
-$(HASH_DIR)/antenna.sha256: flow/layout/antenna.tcl $(ROUTE_COMMON) flow/layout/gds.py scripts/check_gds_antennas.py \
+$(HASH_DIR)/antenna.sha256: flow/layout/antenna.tcl flow/layout/antenna_buffers.tcl $(ROUTE_COMMON) flow/layout/gds.py \
+    scripts/check_gds_antennas.py \
     $(ANTENNA_LEF) $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds $(KIT_SRAM)/gds/$(SRAM).gds $(RESULTS_DIR)/5_3_eco.odb FORCE
 	$(call hash_inputs)
 

@@ -1,15 +1,11 @@
 # Antenna repair on the routed database, judged on its GDS
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
+source flow/layout/antenna_buffers.tcl
 
-# check_antennas takes each piece of a layer's wire with what it reaches upwards, but the rule
-# counts every piece of the layer that the layers below join to the gate. A route along met3
-# that steps along met2 and goes on along met3 can thus carry several times the met3 that
-# check_antennas sees (564 against 151 um on one mux input, ratio 5,677 against 3,130). The
-# GDS, with the metal and gates inside the SRAMs and cells, is checked by
-# scripts/check_gds_antennas.py, and each net over the rule gets a buffer beside its loads,
-# large enough that the long wire's ratio falls to 70% of its limit. The buffer's own net is
-# short. Up to three rounds run, each in a new session.
+# The GDS, with the metal and gates inside the SRAMs and cells, is checked by
+# scripts/check_gds_antennas.py, and each net over the rule gets a buffer beside its loads
+# (flow/layout/antenna_buffers.tcl). Up to three rounds run, each in a new session.
 set round [expr {[info exists ::env(ANTENNA_ROUND)] ? $::env(ANTENNA_ROUND) : 1}]
 set source [expr {$round == 1 ? "5_3_eco" : "5_4_antenna_round"}]
 read_db $build/$source.odb
@@ -38,7 +34,7 @@ catch {exec $::env(KLAYOUT_PYTHON) scripts/check_gds_antennas.py --gds $check_gd
 set verdict ""
 if {[file exists $round_report]} {
   set channel [open $round_report]
-  regexp -line {^(PASS|FAIL) antenna: (\d+) violations on (\d+) nets.*$} [read $channel] verdict result count
+  regexp -line {^(PASS|FAIL) antenna: (\d+) violations on (\d+) nets.*$} [read $channel] verdict result count nets
   close $channel
 }
 if {$verdict eq "" || ($result eq "FAIL" && ![file exists $nets_file])} {
@@ -55,35 +51,10 @@ if {$round > 3} {
   error "the GDS antenna check still finds $count violations after three rounds"
 }
 
-# Buffer gate areas from the kit's LEF
-set buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
-set channel [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
-set lef [read $channel]
-close $channel
-set gate_area [dict create]
-foreach buffer $buffers {
-  set start [string first "MACRO $buffer\n" $lef]
-  set pin [string first "PIN A\n" $lef $start]
-  if {$start < 0 || $pin < 0 || ![regexp {ANTENNAGATEAREA\s+([0-9.]+)} [string range $lef $pin [expr {$pin + 400}]] -> area]} {
-    error "no gate area for $buffer/A in the kit's LEF"
-  }
-  dict set gate_area $buffer $area
+set worst [read_antenna_nets $nets_file]
+if {[dict size $worst] != $nets} {
+  error "the GDS antenna check names $nets nets in its report and [dict size $worst] in $nets_file"
 }
-
-# Worst figure of each net over the rule
-set worst [dict create]
-set channel [open $nets_file]
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] != 9} {
-    continue
-  }
-  lassign $line layer name ratio limit numerator gate diffusion x y
-  set need [expr {$numerator / (0.7 * $limit)}]
-  if {![dict exists $worst $name] || $need > [lindex [dict get $worst $name] 0]} {
-    dict set worst $name [list $need $layer $ratio $limit]
-  }
-}
-close $channel
 
 remove_filler_cells
 set before [dict create]
@@ -93,56 +64,7 @@ foreach inst [$block getInsts] {
 
 # A buffer for the loads of each net
 global_route -start_incremental
-set touched {}
-dict for {name figures} $worst {
-  lassign $figures need layer ratio limit
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "the GDS antenna check names net $name, which the database does not hold"
-  }
-  set loads {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      continue
-    }
-    lappend loads $iterm
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $loads] == 0} {
-    error "net $name is over the antenna rule on $layer and has no load to buffer"
-  }
-  set buffer [lindex $buffers end]
-  foreach candidate $buffers {
-    if {[dict get $gate_area $candidate] >= $need} {
-      set buffer $candidate
-      break
-    }
-  }
-  set x [dbu [expr {$sum_x / [llength $loads]}]]
-  set y [dbu [expr {$sum_y / [llength $loads]}]]
-  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name antenna_buffer \
-    -net_name antenna_net
-  set new_net [[lindex $loads 0] getNet]
-  set driver [net_driver $new_net]
-  if {$driver eq "NULL"} {
-    error "insert_buffer left the loads of net $name without a driver"
-  }
-  set inst [$driver getInst]
-  if {$new_net eq $net || [[$inst getMaster] getName] ne $buffer} {
-    error "insert_buffer put no $buffer in front of the loads of net $name"
-  }
-  lappend touched $net $new_net
-  append_title $report [format "  %s on %s: ratio %.0f against %.0f, %d loads behind %s %s" \
-    $name $layer $ratio $limit [llength $loads] [regsub {sky130_fd_sc_hd__} $buffer ""] [$inst getName]]
-}
+set touched [insert_antenna_buffers $worst $report 0]
 
 # Legalisation of the new buffers alone
 set locked {}

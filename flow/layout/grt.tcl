@@ -1,6 +1,7 @@
-# Global route, repair with its parasitics, and antenna repair
+# Global route, antenna buffers, repair with its parasitics, and antenna diodes
 source flow/layout/load.tcl
 source flow/layout/tree.tcl
+source flow/layout/antenna_buffers.tcl
 source $::env(MARGINS)
 
 read_db $build/4_1_cts.odb
@@ -59,6 +60,39 @@ global_route -end_incremental
 # Antennas
 # The SRAM inputs carry a gate area in the run-time LEF, so their nets are checked too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# Antenna buffers on the nets that the guides put near the partial antenna rule
+# They go in here, so that the global-route estimate and the repairs that rest on it see them.
+# On the nets that the GDS check finds, the guides of the repaired route with its diodes give
+# the ratio within -2.1% to +4.8% of the check's figure (run record "Antenna buffers at global
+# route"), so each net over ANTENNA_SHARE of its limit gets a buffer, and setup and hold are
+# repaired again. Before the diodes, 510 nets of release 1.0's sources were over the share with
+# no diffusion joined, so the prediction follows them. A second pass takes the nets that the
+# second repair lengthened. The antenna stage after the ECO stage still judges the GDS.
+proc antenna_buffer_pass {name} {
+  global report
+  set worst [predict_antenna_nets $name $::env(ANTENNA_SHARE)]
+  append_title $report "\nantenna prediction $name: [dict size $worst] nets over $::env(ANTENNA_SHARE) of the limit"
+  if {[dict size $worst] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  set touched [insert_antenna_buffers $worst $report 1]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  return [expr {[llength $touched] / 2}]
+}
+if {[antenna_buffer_pass 5_1_antenna] > 0} {
+  use_cells repair
+  repair_timing -setup -setup_margin $setup_margin(grt)
+  use_cells hold
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin(grt)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  antenna_buffer_pass 5_1_antenna_second
+}
 check_antennas -report_file $reports/5_1_antennas.rpt
 check_placement -verbose
 
