@@ -72,11 +72,14 @@ proc find_named_net {name} {
 # A buffer in front of the loads of each net of worst, inside global_route -start_incremental.
 # Clock nets are left out when skip_clock is set, since a buffer there changes the tree's
 # balance; they are reported. The new buffers are dont_touch, so that later timing repair
-# keeps them. Returns the nets whose pins changed.
+# keeps them. A dont_touch instance takes no new connection, so the buffers join the supplies
+# first, and a load that is an earlier antenna buffer is freed while it is rewired. Returns the
+# nets whose pins changed.
 proc insert_antenna_buffers {worst report skip_clock} {
   global antenna_buffer_cells
   set gate_area [antenna_buffer_areas]
   set touched {}
+  set inserted {}
   dict for {name figures} $worst {
     lassign $figures need layer ratio limit
     set net [find_named_net $name]
@@ -112,6 +115,13 @@ proc insert_antenna_buffers {worst report skip_clock} {
     }
     set x [dbu [expr {$sum_x / [llength $loads]}]]
     set y [dbu [expr {$sum_y / [llength $loads]}]]
+    set held {}
+    foreach iterm $loads {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend held [$iterm getInst]
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
     set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name antenna_buffer \
       -net_name antenna_net
@@ -124,10 +134,17 @@ proc insert_antenna_buffers {worst report skip_clock} {
     if {$new_net eq $net || [[$inst getMaster] getName] ne $buffer} {
       error "insert_buffer put no $buffer in front of the loads of net $name"
     }
-    $inst setDoNotTouch 1
+    foreach load $held {
+      $load setDoNotTouch 1
+    }
+    lappend inserted $inst
     lappend touched $net $new_net
     append_title $report [format "  %s on %s: ratio %.0f against %.0f, %d loads behind %s %s" \
       $name $layer $ratio $limit [llength $loads] [regsub {sky130_fd_sc_hd__} $buffer ""] [$inst getName]]
+  }
+  global_connect
+  foreach inst $inserted {
+    $inst setDoNotTouch 1
   }
   return $touched
 }
