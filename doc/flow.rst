@@ -32,12 +32,15 @@ chain stitching   ``make stitch``         flow/layout/stitch.tcl        3_2_stit
 repair, detailed  ``make place``          flow/layout/dpl.tcl           3_3_dpl.odb
 placement
 clock tree        ``make cts``            flow/layout/cts.tcl           4_1_cts.odb
-global route      ``make grt``            flow/layout/grt.tcl           5_1_grt.odb
+global route      ``make grt``            flow/layout/grt.tcl,          5_1_grt.odb, 5_1_antenna.rpt
+                                          antenna_buffers.tcl,
+                                          predict_antennas.py
 detailed route    ``make drt``            flow/layout/drt.tcl           5_2_drt.odb
 extraction        (with ``make eco``)     flow/layout/extract.tcl       5_2_drt_max, _nom and _min.spef
 ECO repair        ``make eco``            flow/layout/eco.tcl           5_3_eco.odb
 antenna repair    ``make antenna``        flow/layout/antenna.tcl,      5_4_antenna.odb, 5_4_antenna.rpt
-                                          gds.py, check_gds_antennas.py
+                                          antenna_buffers.tcl, gds.py,
+                                          check_gds_antennas.py
 final views       ``make final``          flow/layout/views.tcl,        6_final.odb, .def, .v, _pg.v,
                                           extract.tcl, final.tcl        _max, _nom and _min.spef,
                                                                         6_final.rpt
@@ -79,11 +82,41 @@ A driver or diode therefore counts only from the layer that joins it.
 ``make antenna-cases`` runs it on three small layouts, two of which must
 fail on met3 (tests/cases, "Antenna layouts").
 
-The antenna stage checks the GDS of the ECO stage's database. Every net
-over the rule gets a buffer (buf_4, buf_8 or buf_16) at the centre of its
-loads, whose gate area brings the long wire's ratio down to 70% of its
-limit, and the buffer's own short net takes the loads. Only the new buffers
-are legalised, the touched nets are routed again incrementally, and
+Every net that breaks the rule gets a buffer (buf_4, buf_8 or buf_12; the
+kit excludes buf_16 for DRC) at the centre of its loads, whose gate area
+brings the long wire's ratio down to 70% of its limit, and the buffer's own
+short net takes the loads (flow/layout/antenna_buffers.tcl). The buffers go
+in at global route, where the estimate, the stage's repairs and its
+margins see them. After the repairs and the diodes of repair_antennas, the
+stage writes its guides and the pins of each net, and
+``scripts/predict_antennas.py`` gives each net the rule's ratio on every
+metal step from them. Each guide box stands for a wire along its long
+side, from the centre of its first g-cell to the centre of its last; on
+each layer's step, the boxes of that layer and the layers below are joined
+where they touch on one layer or overlap on two adjacent ones, a pin joins
+the boxes of its own layer at its centre, and each group's side area over
+its gate area is judged against the PWL limit for its diffusion, as the
+GDS check judges a net. Gate and diffusion areas are the LEFs', except that
+a diode counts as diffusion only and the SRAM's input pins take the gate
+area that its own metal joins to them in its GDS
+(``scripts/macro_antenna_areas.py``, 0.6 um2 for the data, address and
+control pins and 0.222 um2 for the clocks, in place of the run-time LEF's
+0.06). Each net over ``ANTENNA_SHARE`` (0.85) of its limit on met3 to met5
+gets its buffer. Clock nets are reported and left to the routed check,
+since a buffer there would change the tree, and so are nets over the share
+on met1 or met2 alone, where the guides are mostly pin access and do not
+settle how the router joins the driver; every net that the GDS check found
+on four layouts was over on met3 or met4. Setup and hold are then repaired
+again, and a second prediction buffers the nets that the repair
+lengthened; a net whose only load is an antenna buffer has that buffer
+sized up instead. The buffers are dont_touch, so that no later repair
+removes them. ``make
+antenna-cases`` also runs the prediction on four nets, of which only a long
+met3 run to a cell's gate must be named (tests/cases, "Antenna guides").
+
+The antenna stage checks the GDS of the ECO stage's database and buffers
+any net still over the rule in the same way. Only the new buffers are
+legalised, the touched nets are routed again incrementally, and
 check_antennas and the router's markers are judged as in the ECO stage. The
 next round checks the new GDS in a new session, and the stage fails if a
 violation is left after three repair rounds or if the check gives no

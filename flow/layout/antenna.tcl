@@ -66,10 +66,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched [insert_antenna_buffers $worst $report 0]
 
-# Legalisation of the new buffers alone
+# Legalisation of the new and resized buffers alone
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      $inst ni $antenna_buffers_sized} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -11,6 +11,7 @@
 
 # buf_16 is among the kit's cells excluded for DRC, so buf_12 is the largest.
 set antenna_buffer_cells {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
+set antenna_buffers_sized {}
 
 # Input gate area of each buffer, from the kit's LEF
 proc antenna_buffer_areas {} {
@@ -33,8 +34,8 @@ proc antenna_buffer_areas {} {
 
 # Worst figure of each net in a file of nets over the rule (layer net ratio limit numerator gate
 # diffusion x y): {net {need layer ratio limit}}, where need is the gate area that brings the
-# net's worst layer to 70% of its limit
-proc read_antenna_nets {file} {
+# net's worst layer to 70% of its limit. With layers given, only lines on those layers count.
+proc read_antenna_nets {file {layers {}}} {
   set worst [dict create]
   set channel [open $file]
   set number 0
@@ -48,6 +49,9 @@ proc read_antenna_nets {file} {
       error "$file:$number: cannot read '$line'"
     }
     lassign $line layer name ratio limit numerator gate diffusion x y
+    if {[llength $layers] > 0 && $layer ni $layers} {
+      continue
+    }
     set need [expr {$numerator / (0.7 * $limit)}]
     if {![dict exists $worst $name] || $need > [lindex [dict get $worst $name] 0]} {
       dict set worst $name [list $need $layer $ratio $limit]
@@ -73,8 +77,9 @@ proc find_named_net {name} {
 # Clock nets are left out when skip_clock is set, since a buffer there changes the tree's
 # balance; they are reported. The new buffers are dont_touch, so that later timing repair
 # keeps them. A dont_touch instance takes no new connection, so the buffers join the supplies
-# first, and a load that is an earlier antenna buffer is freed while it is rewired. Returns the
-# nets whose pins changed.
+# first. A load that is an earlier antenna buffer gets no buffer in front: a net whose loads
+# are all such has its buffer sized up instead, or is reported when it is already the largest.
+# Returns the nets whose pins or loads changed.
 proc insert_antenna_buffers {worst report skip_clock} {
   global antenna_buffer_cells
   set gate_area [antenna_buffer_areas]
@@ -92,16 +97,11 @@ proc insert_antenna_buffers {worst report skip_clock} {
       continue
     }
     set loads {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
         continue
       }
       lappend loads $iterm
-      set box [$iterm getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[llength $loads] == 0} {
       error "net $name is over the antenna rule on $layer and has no load to buffer"
@@ -113,15 +113,46 @@ proc insert_antenna_buffers {worst report skip_clock} {
         break
       }
     }
-    set x [dbu [expr {$sum_x / [llength $loads]}]]
-    set y [dbu [expr {$sum_y / [llength $loads]}]]
-    set held {}
+    set earlier {}
+    set others {}
+    set sum_x 0
+    set sum_y 0
     foreach iterm $loads {
-      if {[[$iterm getInst] isDoNotTouch]} {
-        lappend held [$iterm getInst]
-        [$iterm getInst] setDoNotTouch 0
+      set load_inst [$iterm getInst]
+      if {[$load_inst isDoNotTouch] && [string match antenna_buffer* [$load_inst getName]]} {
+        lappend earlier $load_inst
+      } else {
+        lappend others $iterm
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
+    if {[llength $others] == 0} {
+      set sized {}
+      foreach load_inst $earlier {
+        set current [[$load_inst getMaster] getName]
+        if {[lsearch $antenna_buffer_cells $buffer] > [lsearch $antenna_buffer_cells $current]} {
+          $load_inst setDoNotTouch 0
+          replace_cell [get_cells [$load_inst getName]] $buffer
+          $load_inst setDoNotTouch 1
+          lappend sized [$load_inst getName]
+          lappend ::antenna_buffers_sized $load_inst
+        }
+      }
+      if {[llength $sized] > 0} {
+        lappend touched $net
+        append_title $report [format "  %s on %s: ratio %.0f against %.0f, antenna buffer %s sized up to %s" \
+          $name $layer $ratio $limit [join $sized ", "] [regsub {sky130_fd_sc_hd__} $buffer ""]]
+      } else {
+        append_title $report [format "  %s on %s: ratio %.0f against %.0f, behind antenna buffers of the largest\
+          size, left to the routed check" $name $layer $ratio $limit]
+      }
+      continue
+    }
+    set loads $others
+    set x [dbu [expr {$sum_x / [llength $loads]}]]
+    set y [dbu [expr {$sum_y / [llength $loads]}]]
     set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name antenna_buffer \
       -net_name antenna_net
@@ -133,9 +164,6 @@ proc insert_antenna_buffers {worst report skip_clock} {
     set inst [$driver getInst]
     if {$new_net eq $net || [[$inst getMaster] getName] ne $buffer} {
       error "insert_buffer put no $buffer in front of the loads of net $name"
-    }
-    foreach load $held {
-      $load setDoNotTouch 1
     }
     lappend inserted $inst
     lappend touched $net $new_net

@@ -65,14 +65,25 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 # They go in here, so that the global-route estimate and the repairs that rest on it see them.
 # On the nets that the GDS check finds, the guides of the repaired route with its diodes give
 # the ratio within -2.1% to +4.8% of the check's figure (run record "Antenna buffers at global
-# route"), so each net over ANTENNA_SHARE of its limit gets a buffer, and setup and hold are
-# repaired again. Before the diodes, 510 nets of release 1.0's sources were over the share with
-# no diffusion joined, so the prediction follows them. A second pass takes the nets that the
-# second repair lengthened. The antenna stage after the ECO stage still judges the GDS.
+# route"), so each net over ANTENNA_SHARE of its limit on met3 to met5 gets a buffer, and setup
+# and hold are repaired again. Before the diodes, 510 nets of release 1.0's sources were over
+# the share with no diffusion joined, so the prediction follows them. Every net that the GDS
+# check found on four layouts was over on met3 or met4; on met1 and met2 the guides are mostly
+# pin access, whose joins to the driver they do not settle, and their nets over the share are
+# only reported. A second pass takes the nets that the second repair lengthened. The antenna
+# stage after the ECO stage still judges the GDS.
 proc antenna_buffer_pass {name} {
-  global report
-  set worst [predict_antenna_nets $name $::env(ANTENNA_SHARE)]
-  append_title $report "\nantenna prediction $name: [dict size $worst] nets over $::env(ANTENNA_SHARE) of the limit"
+  global report build
+  set all [predict_antenna_nets $name $::env(ANTENNA_SHARE)]
+  set worst [read_antenna_nets $build/${name}_nets.txt {met3 met4 met5}]
+  append_title $report "\nantenna prediction $name: [dict size $all] nets over $::env(ANTENNA_SHARE) of the limit,\
+    [dict size $worst] of them on met3 to met5"
+  dict for {net figures} $all {
+    if {![dict exists $worst $net]} {
+      append_title $report [format "  %s on %s: ratio %.0f against %.0f, below met3, left to the routed check" \
+        $net {*}[lrange $figures 1 3]]
+    }
+  }
   if {[dict size $worst] == 0} {
     return 0
   }
@@ -81,7 +92,7 @@ proc antenna_buffer_pass {name} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  return [expr {[llength $touched] / 2}]
+  return [llength $touched]
 }
 if {[antenna_buffer_pass 5_1_antenna] > 0} {
   use_cells repair
