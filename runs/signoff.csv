@@ -24,19 +24,19 @@ jdet-reliability,bench_latency_min_cycles,11000
 jdet-reliability,bench_power_from_ns,907332
 jdet-reliability,bench_power_to_ns,2.05997e+06
 jdet-reliability,bench_proc_max_cycles,8958
-jdet-reliability,cell_area_um2,783802
+jdet-reliability,cell_area_um2,783458
 jdet-reliability,core_area_um2,4.39702e+06
 jdet-reliability,die_area_um2,4.48879e+06
-jdet-reliability,excepted_endpoints,1454
+jdet-reliability,excepted_endpoints,1452
 jdet-reliability,exceptions,14
-jdet-reliability,hold_slack_ns,0.047715
+jdet-reliability,hold_slack_ns,0.050605
 jdet-reliability,max_delays_ns,12.5
 jdet-reliability,period_ns,12.5
-jdet-reliability,power_mw,87.455
-jdet-reliability,setup_slack_ns,0.748782
+jdet-reliability,power_mw,87.4656
+jdet-reliability,setup_slack_ns,0.746999
 jdet-reliability,synth_cells,61882
-jdet-reliability,timed_endpoints,43055
-jdet-reliability,wire_length_um,3.03491e+06
+jdet-reliability,timed_endpoints,43054
+jdet-reliability,wire_length_um,3.03523e+06
 jdet-soft-signed,bench_burst_cycles,8715
 jdet-soft-signed,bench_latency_max_cycles,11000
 jdet-soft-signed,bench_latency_min_cycles,11000
