@@ -5,19 +5,19 @@ jdet,bench_latency_min_cycles,11000
 jdet,bench_power_from_ns,907332
 jdet,bench_power_to_ns,2.05997e+06
 jdet,bench_proc_max_cycles,8958
-jdet,cell_area_um2,736174
+jdet,cell_area_um2,736426
 jdet,core_area_um2,4.39702e+06
 jdet,die_area_um2,4.48879e+06
 jdet,excepted_endpoints,1432
 jdet,exceptions,14
-jdet,hold_slack_ns,0.025598
+jdet,hold_slack_ns,0.032973
 jdet,max_delays_ns,12.5
 jdet,period_ns,12.5
-jdet,power_mw,84.4413
-jdet,setup_slack_ns,0.563457
+jdet,power_mw,84.4498
+jdet,setup_slack_ns,0.675042
 jdet,synth_cells,57108
 jdet,timed_endpoints,41214
-jdet,wire_length_um,2.85681e+06
+jdet,wire_length_um,2.85751e+06
 jdet-reliability,bench_burst_cycles,8715
 jdet-reliability,bench_latency_max_cycles,11000
 jdet-reliability,bench_latency_min_cycles,11000
