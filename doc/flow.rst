@@ -244,7 +244,9 @@ scan stage swaps every flop but the synchronizers' for its scan twin
 (``dfxtp`` to ``sdfxtp_2`` and so on). The tree stage makes every clock
 gate ``sdlclkp_4`` and adds the ``clkbuf_16`` at each clock pin and at each
 SRAM clock pin, and the buffers of split leaves. Taps, decap, fill and
-antenna diodes come from the floorplan, routing and antenna stages. While
+antenna diodes come from the floorplan, routing and antenna stages, and the
+antenna buffers (buf_4, buf_8 and buf_12) from the global route and antenna
+stages. While
 the tree is built the repair list is free as well, because the tree
 builder stops without plain buffers, and cts.tcl then checks that every
 cell of the trees is a clock gate or comes from the clock list.

@@ -464,7 +464,7 @@ strap on met4 (``make check-views-spoiled``), and the abstract of release
 (``make integration-trial``, run record "Integration trial of the
 abstract" in runs/) routes a wrapper to every pin of the abstract and
 times it through the models. The committed LEF and Liberty files are
-those of ``rel-1.0.2`` (release 1.0.2), whose models agree with flat timing
+those of ``rel-1.0.3`` (release 1.0.3), whose models agree with flat timing
 within 0.0054 ns.
 The flat SDC views are the mode files as the chip reads them, without the
 sign-off procedures (``at_mean_arrival``) that the committed SDC sources.
@@ -477,7 +477,7 @@ the machine: the same run on another machine of the same kind took 2 h
 Release 1.2
 -----------
 
-Release 1.2.1 (``jdet-reliability``) is the block to take: it carries the
+Release 1.2.2 (``jdet-reliability``) is the block to take: it carries the
 per-bit reliability, which releases 1.0 and 1.1 lack (JDET specification,
 "Bit reliabilities"), and its GDS meets the antenna rule with the SRAMs'
 and cells' own metal and its clock nets the SDC's 0.6 ns of clock-path
@@ -489,26 +489,26 @@ as release 1.1, which ``make reliability-floorplan`` compares with release
 budgets, modes and scan chains are those of release 1.1, and its views are
 in views/jdet-reliability. Its clock tree is its own, so the chip balances
 its neighbours to the figures below (block report of the layout
-``rel-1.2.1``, register and SRAM clock pins, extracted parasitics of each
+``rel-1.2.2``, register and SRAM clock pins, extracted parasitics of each
 corner):
 
 ============ ============== ======= ======= ======= ========
 clock        corner         least   mean    most    spread
 ============ ============== ======= ======= ======= ========
-``clk_core`` ss_100C_1v60   5.398   6.255   7.166   1.768
-``clk_core`` tt_025C_1v80   2.979   3.489   4.004   1.024
-``clk_core`` ff_n40C_1v95   1.929   2.300   2.656   0.727
-``hclk``     ss_100C_1v60   1.573   1.682   1.737   0.163
-``hclk``     tt_025C_1v80   0.856   0.932   0.958   0.102
-``hclk``     ff_n40C_1v95   0.570   0.628   0.652   0.082
+``clk_core`` ss_100C_1v60   5.414   6.248   7.168   1.754
+``clk_core`` tt_025C_1v80   2.988   3.484   4.005   1.016
+``clk_core`` ff_n40C_1v95   1.934   2.297   2.652   0.718
+``hclk``     ss_100C_1v60   1.571   1.685   1.741   0.171
+``hclk``     tt_025C_1v80   0.855   0.933   0.959   0.105
+``hclk``     ff_n40C_1v95   0.569   0.629   0.653   0.084
 ============ ============== ======= ======= ======= ========
 
-Against release 1.0.2 the mean ``clk_core`` arrival is 0.20 ns later at ss.
-The worst ``clk_core`` port register sits 0.30 ns from the mean at ss (bound
+Against release 1.0.3 the mean ``clk_core`` arrival is 0.19 ns later at ss.
+The worst ``clk_core`` port register sits 0.29 ns from the mean at ss (bound
 0.5 ns). The other figures of this document (power, IR drop, port slacks)
-are release 1.0's unless they name another run. Release 1.2.1's own are in
-its sign-off record (runs/signoff.csv) and its run record "Antennas in the
-GDS and clock-path slew".
+are release 1.0's unless they name another run. Release 1.2.2's own are in
+its sign-off record (runs/signoff.csv) and its run record "Antenna buffers
+at global route".
 
 100 MHz grade
 -------------

@@ -672,11 +672,13 @@ When an endpoint has negative slack there, it repairs the routed database to
 the margins and reroutes only the nets of the cells it touched. On the
 layout ``full-pass-4`` no slack was negative, and a repair to the hold margin
 alone had left the incremental route with shorts it could not clear. The
-antenna stage then checks the GDS of the routed block against the antenna
-rule (see "GDS antenna check"), puts a buffer at the loads of every net
-over it and routes those nets again, until the check passes, for at most
-three rounds. The GDS is the final DEF merged with the kit's cell and SRAM
-layouts.
+global route stage has already put a buffer at the loads of every net
+that its guides put near the antenna rule (see "GDS antenna check"), so
+that the global-route estimate and the repairs see it. The antenna stage
+then checks the GDS of the routed block against the rule, buffers any net
+still over it and routes those nets again, until the check passes, for at
+most three rounds. The GDS is the final DEF merged with the kit's cell and
+SRAM layouts.
 
 Verification
 ------------
@@ -960,6 +962,18 @@ layouts"): a gate under 300 um of met3 without a driver, which must fail on
 met3, the same gate under 100 um joined on met3 to 1 um2 of driver
 diffusion, which must pass, and the same driver joined only on met4, which
 must fail on met3.
+
+The global route stage predicts the same rule from its guides
+(``scripts/predict_antennas.py``), so that the nets that would break it get
+their buffers before the global-route estimate. A guide box stands for a
+wire along its long side, the boxes of a layer and the layers below it are
+joined where they touch or overlap, and each group's side area over its
+gate area is compared with the limit for its diffusion. Gate and diffusion
+areas are the LEFs', a diode's as diffusion only, and the SRAM's pins take
+the gate area that its GDS joins to them (``scripts/macro_antenna_areas.py``).
+A net over 0.85 of its limit on met3 to met5 is buffered; clock nets and
+nets over it on met1 or met2 alone are reported and left to the check of
+the GDS.
 
 100 MHz grade
 -------------

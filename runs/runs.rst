@@ -58,6 +58,10 @@ rel-1.0.2         routed       +0.563   0.000   +0.026   0          0     48.2%,
 rel-1.2.1         clock tree   +0.475   0.000   +0.040   n/a        n/a   48.8%, 65,437 cells
 rel-1.2.1         global route +0.625   0.000   +0.047   0          n/a   49.2%, 68,768 cells
 rel-1.2.1         routed       +0.749   0.000   +0.048   0          0     49.2%, 69,396 cells
+rel-1.0.3         global route +0.703   0.000   +0.050   0          n/a   48.1%, 63,862 cells
+rel-1.0.3         routed       +0.675   0.000   +0.033   0          0     48.2%, 64,174 cells
+rel-1.2.2         global route +0.707   0.000   +0.050   0          n/a   49.2%, 68,850 cells
+rel-1.2.2         routed       +0.747   0.000   +0.051   0          0     49.2%, 69,141 cells
 ================= ============ ======== ======= ======== ========== ===== ==================
 
 From the clock tree on, setup is at ss_100C_1v60 and hold at ff_n40C_1v95
@@ -108,4 +112,7 @@ their GDS breaks the antenna rule on 17 and 33 nets and 52 and 23 clock
 pins carry more than 0.6 ns at ss. ``rel-1.0.2`` and ``rel-1.2.1`` are the
 same sources laid out with the clock-net slew mend and the antenna stage
 (run record "Antennas in the GDS and clock-path slew"); their routed rows
-give sign-off's figures and DRC count.
+give sign-off's figures and DRC count. ``rel-1.0.3`` and ``rel-1.2.2`` are the same
+sources again from those clock trees with the antenna buffers at global
+route (run record "Antenna buffers at global route"); their routed rows give
+sign-off's figures and DRC count.

@@ -9,55 +9,55 @@ one flat block in sky130 (sky130_fd_sc_hd and seven sky130_sram_1kbyte_1rw1r_32x
 at 80 MHz, with an AHB-Lite slave on a 40 MHz bus clock. The block has no hierarchy in the
 layout: `jdet` is the only level, so there is no timing across levels to script.
 
-Release 1.2.1 (`jdet-reliability`) is the release to take. A bit's reliability there is how far
+Release 1.2.2 (`jdet-reliability`) is the release to take. A bit's reliability there is how far
 the best candidate of the trellis step that decides the other value of that bit, through any
 state, lies behind the step's best (specification, "Bit reliabilities"). Releases 1.0 and 1.1 keep one rival inside the
-decided state and send most wrong bits at reliability 63, and they keep that fault. Release 1.2.1
-is release 1.2's sources laid out again, and release 1.0.2 release 1.0's, by a flow that mends
-the clock nets to the SDC's 0.6 ns clock-path slew and repairs antennas judged on the GDS with
-the SRAMs' and cells' own metal. The layouts of releases 1.0 and 1.2 break both rules, which
-sign-off does not report, and release 1.1's, an ECO on release 1.0's, was not measured (section
-"Releases 1.0.2 and 1.2.1"). A 100 MHz
+decided state and send most wrong bits at reliability 63, and they keep that fault. Release 1.2.2
+is release 1.2's sources laid out again, and release 1.0.3 release 1.0's, by a flow that mends
+the clock nets to the SDC's 0.6 ns clock-path slew, buffers at global route the nets that its
+guides put near the antenna rule, and judges antennas on the GDS with the SRAMs' and cells' own
+metal. The layouts of releases 1.0 and 1.2 break both rules, which sign-off does not report,
+and release 1.1's, an ECO on release 1.0's, was not measured (section "Releases 1.0.3 and
+1.2.2"). A 100 MHz
 grade, `jdet100`, is in work as release 2.0 and is not signed off (section "Release 2.0 in
 work").
 
-<img src="runs/layout.png" width="480" alt="routed layout of release 1.2.1">
+<img src="runs/layout.png" width="480" alt="routed layout of release 1.2.2">
 
 ## Targets and results
 
-Figures are sign-off's, from the run `rel-1.2.1` (run record "Antennas in the GDS and
-clock-path slew" in runs/): `make reliability-layout` at eight threads with the flow of commit
-3b2b889, whose synthesis and placement came from `base-1.2`, a clean clone of cf62e16 built at
-eight threads, with the same stage hashes. It was not built from a clean clone of 3b2b889. The
-views were committed at 495d056, and the own checks ran beside `signoff run
-signoff/jdet-reliability.toml -j 6 --record` (figures in runs/signoff.csv). The verdict is
-**SIGNOFF PASS**: `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: frozen, levels,
-faults, record`. The same build judged with `--release` at commit c3db4eb, against the recorded
-figures, gives `SIGNOFF PASS jdet-reliability: 31 passed; not applicable: frozen, levels,
-faults`.
+Figures are sign-off's, from the run `rel-1.2.2` (run record "Antenna buffers at global route"
+in runs/): `make reliability-layout` at eight threads with the flow of commit 01af53e, which
+started at global route from the clock tree of `rel-1.2.1`, whose synthesis and placement came
+from `base-1.2`, a clean clone of cf62e16 built at eight threads, all with the same stage hashes.
+It was not built from a clean clone of 01af53e. The views were committed at e8e5d53, and the own
+checks ran beside `signoff run signoff/jdet-reliability.toml -j 6 --record` (figures in
+runs/signoff.csv). The verdict is **SIGNOFF PASS**: `SIGNOFF PASS jdet-reliability: 30 passed;
+not applicable: frozen, levels, faults, record`.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 12.5 ns at ss_100C_1v60, 0.375 ns uncertainty, 5% OCV | setup slack +0.749 ns at ss, +3.00 at tt, +3.92 at ff | met |
-| hold | not negative at any corner, 0.05 ns uncertainty | +0.048 ns at ff, +0.088 at tt, +0.214 at ss | met |
+| core clock | 12.5 ns at ss_100C_1v60, 0.375 ns uncertainty, 5% OCV | setup slack +0.747 ns at ss, +3.03 at tt, +3.94 at ff | met |
+| hold | not negative at any corner, 0.05 ns uncertainty | +0.051 ns at ff, +0.091 at tt, +0.228 at ss | met |
 | scan shift | 50 ns on both clocks (mode `shift`) | every setup and hold item of the mode met; 10,157 flops in 8 chains shift clean in gate simulation | met |
-| clock-pin slew | 150 ps at tt | 149.1 ps at `u_acs.best[6][0]_reg/CLK` | met, 0.9 ps to spare |
+| clock-pin slew | 150 ps at tt | 148.0 ps at `u_acs.best[6][0]_reg/CLK` | met, 2.0 ps to spare |
 | clock-path slew | 0.6 ns at every corner (SDC), which sign-off does not apply | 0.526 ns at ss at worst over every pin of a clock net (flow's final report, extracted) | met |
-| port registers | within 0.5 ns of the mean clock arrival | `clk_core` port registers within 0.30 ns at ss, `hclk` within 0.11 ns | met |
+| port registers | within 0.5 ns of the mean clock arrival | `clk_core` port registers within 0.29 ns at ss, `hclk` within 0.11 ns | met |
 | fixed latency | exactly 11,000 cycles, both modulations | 11,000 min and max over every bench run | met |
 | throughput | a burst every 11,540 cycles | 8,715 cycles mean spacing, 32QAM | met |
 | processing time | fits the 11,000-cycle release | 8,958 cycles worst on the workload (PROC register) | met |
 | reliability | at most 1% of the bits at 63 wrong on the reliability channel at 16 dB (specification, "Bit reliabilities") | model, 40 bursts each: 0.11% (16QAM), 0.31% (32QAM), against 6.3% and 23.9% in release 1.1; bench, six bursts each: 2 of 1,381 and 4 of 605 | met |
-| size | about 38,000 cells planned | 61,882 cells at synthesis, 69,396 after routing | 63% over the plan, inside the specification's 76,000 |
+| size | about 38,000 cells planned | 61,882 cells at synthesis, 69,141 after routing | 63% over the plan, inside the specification's 76,000 |
 | outline | fixed at RTL freeze: die at most 4,488,800 um2 | 2,679.04 x 1,675.52 um with release 1.1's pins and feed points; 45.77% of the core at the floorplan, 49.2% after routing | met |
 | static IR drop | 3% per rail | 0.35% (estimate: SRAMs at an assumed 6 mW) | met |
-| power | reported | 87.5 mW on `test=workload` at tt, 52.8 mW of it the SRAMs' assumed 6 mW each (estimate) | figure |
+| power | reported | 87.5 mW on `test=workload` at tt (estimate: SRAMs at an assumed 6 mW) | figure |
 | layout checks | clean | DRC 0, LVS, 0 router markers, antenna, grid, placement | met |
 | antennas in the GDS | the technology LEF's ratios, with the metal and gates inside the SRAMs and cells | 0 violations over li1, met1 to met5 and the cuts (`make gds-antennas`) | met |
 | function and logic | bench, gate simulation, equivalence, RTL comparison | all pass | met |
 | verification | 90% lines and branches; 85% and 70% of mutants | 98.8% lines, 96.6% branches; 28 of 30 and 17 of 20 mutants | met |
-| hand-off views | equal to the layout, carrying the block's sign-off timing | abstract LEF and late and early Liberty models of both modes at three corners in views/jdet-reliability; every port's slack through the models within 0.0050 ns of flat timing (`make check-views`) | met |
-| own checks | scan shift, four-state reset, stage margins, RC correlation, views, GDS antennas, floorplan against release 1.1, proofs | all pass but RC correlation: +1.02% mean, and 1 of 500 paths beyond 5% (-5.18%, an SRAM read path through two antenna buffers that global route did not have) | one miss |
+| hand-off views | equal to the layout, carrying the block's sign-off timing | abstract LEF and late and early Liberty models of both modes at three corners in views/jdet-reliability; every port's slack through the models within 0.0049 ns of flat timing (`make check-views`) | met |
+| RC correlation | the 500 worst paths' global-route estimate within 5% of extraction, mean bias under 2% (requirements, "Flow bring-up") | mean +1.07%, least -1.24%, most +2.71%, no path beyond 5% (`make rc-correlation`) | met |
+| own checks | scan shift, four-state reset, stage margins, RC correlation, views, GDS antennas, floorplan against release 1.1, proofs | all pass | met |
 
 Timing through the SRAMs at ss and ff rests on the macro's typical-only Liberty with a 10%
 derate, and power and IR drop on its assumed 6 mW, so those figures are estimates.
@@ -71,7 +71,9 @@ derate, and power and IR drop on its assumed 6 mW, so those figures are estimate
 | 1.1 | a85b73b | signed soft output (CTRL[1]) as a functional ECO on the 1.0 database | `SIGNOFF PASS jdet-soft-signed: 32 passed` | `signoff run signoff/jdet-soft-signed.toml --release` on `eco-7` (run record "Signed soft output as a functional ECO") |
 | 1.2 | 5194134 (layout), e12a17c (record) | per-bit reliability, as a new layout in the same outline and pins | `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: lock, frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 8 --release` on the clean clone's build of `rel-1.2` at e12a17c; at 59e3056 the clone's `make reliability-layout` found nothing to redo |
 | 1.0.2 | 3b2b889 (layout), abca07c (views, record) | release 1.0's sources laid out again with the clock-net slew mend and the GDS-judged antenna stage | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml -j 6 --release` on `rel-1.0.2` at c3db4eb |
-| 1.2.1 | 3b2b889 (layout), 495d056 (views, record) | release 1.2's sources laid out again, as release 1.0.2 | `SIGNOFF PASS jdet-reliability: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 6 --release` on `rel-1.2.1` at c3db4eb |
+| 1.2.1 | 3b2b889 (layout), 495d056 (views, record) | release 1.2's sources laid out again, as release 1.0.2; its own RC correlation check fails (one of 500 paths at -5.18%) | `SIGNOFF PASS jdet-reliability: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 6 --release` on `rel-1.2.1` at c3db4eb |
+| 1.0.3 | 01af53e (layout), 3f81bce (views, record) | release 1.0's sources laid out again with antenna buffers at global route | `SIGNOFF PASS jdet: 30 passed; not applicable: frozen, levels, faults, record` | `signoff run signoff/jdet.toml -j 6 --record` on `rel-1.0.3` |
+| 1.2.2 | 01af53e (layout), e8e5d53 (views, record) | release 1.2's sources laid out again, as release 1.0.3 | `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: frozen, levels, faults, record` | `signoff run signoff/jdet-reliability.toml -j 6 --record` on `rel-1.2.2` |
 | 2.0 (in work) | see below | the 100 MHz grade `jdet100`: release 1.2's function at 10 ns in release 1.1's outline | not signed off: items in signoff/pending | no sign-off of the grade's present sources |
 
 A release holds the GDS, the abstract LEF and Liberty models (views/), the final netlists with
@@ -79,7 +81,7 @@ and without supply pins, SPEF at max, nominal and min extraction, and flat SDC o
 the integration notes (doc/integration.rst) say how the chip takes them, and the flow baseline
 (doc/flow.rst) gives the stage split, cell lists, RC table and margin table.
 
-## Releases 1.0.2 and 1.2.1: antennas and clock-path slew
+## Releases 1.0.3 and 1.2.2: antennas and clock-path slew
 
 The layouts of releases 1.0 and 1.2, rebuilt from cf62e16 to the released figures, break two
 rules that neither the flow's checks nor sign-off reported. Their GDS breaks the antenna rule on
@@ -90,17 +92,23 @@ piece that the layers below join. And 52 and 23 pins of clock nets carry more th
 flow's reports applied. Release 1.1's database is an ECO on release 1.0's layout and was not
 measured; it is not laid out again.
 
-The flow now checks the GDS itself (`scripts/check_gds_antennas.py`, specification "GDS antenna
-check") in a new antenna stage after the ECO stage, which buffers the loads of every net over
-the rule, and the clock tree stage mends every clock net over 0.5 ns at ss (flow baseline,
-"Antennas and clock-path slew"). Releases 1.0.2 and 1.2.1 are the two sources laid out again
-with it: 19 and 36 antenna buffers, and the GDS check passes; the worst clock-path slew is 0.502
-and 0.526 ns. Sign-off's items `jdet:electrical:slew/func/ss_100C_1v60`,
-`jdet:electrical:slew/shift/ss_100C_1v60` and the same two of `jdet-reliability` are met with
-no pin over 0.6 ns. Setup at ss is +0.563 ns on release 1.0.2 (+0.783 before) and +0.749 ns on
-release 1.2.1 (+0.887 before): the worst path of release 1.0.2 reads an SRAM into
-`u_traceback` through an antenna buffer (buf_8, 0.44 ns at ss) on one of the long nets. Releases 1.0.2 and 1.2.1 keep every function, bench and view interface of
-1.0 and 1.2, and their views in views/ and views/jdet-reliability are of the new layouts.
+The flow checks the GDS itself (`scripts/check_gds_antennas.py`, specification "GDS antenna
+check"), and the clock tree stage mends every clock net over 0.5 ns at ss (flow baseline,
+"Antennas and clock-path slew"). Each net that breaks the antenna rule gets a buffer at its
+loads, and these buffers go in at global route, where the estimate, the stage's repairs and its
+margins see them: after the diodes, `scripts/predict_antennas.py` judges every net's guides by
+the GDS check's rule, and each net over 0.85 of its limit on met3 to met5 is buffered before
+setup and hold are repaired again. The antenna stage after the ECO stage still checks the GDS
+and buffers whatever is left. Releases 1.0.3 and 1.2.2 are the two sources laid out with it: 45
+and 69 antenna buffers at global route, none after routing, and the GDS check passes; the worst
+clock-path slew is 0.569 and 0.526 ns. Sign-off's items `jdet:electrical:slew/func/ss_100C_1v60`,
+`jdet:electrical:slew/shift/ss_100C_1v60` and the same two of `jdet-reliability` are met with no
+pin over 0.6 ns. `make rc-correlation` passes on both (no path of 500 beyond 5%; mean +1.39% and
++1.07%). Setup at ss is +0.675 ns on release 1.0.3 and +0.747 ns on release 1.2.2, hold at ff
++0.033 and +0.051 ns by sign-off. Releases 1.0.3 and 1.2.2 keep every function, bench and view
+interface of 1.0 and 1.2, and their views in views/ and views/jdet-reliability are of the new
+layouts. Releases 1.0.2 and 1.2.1, which added the antenna buffers after routing, are replaced
+by them.
 
 ## Release 1.2: per-bit reliability
 
@@ -136,8 +144,8 @@ signoff/jdet-soft-signed.toml with a `[frozen]` table against the release databa
 added, 84 removed, 590 nets rerouted; setup +0.784 ns, hold +0.051 ns). rtl/ and tb/ are
 release 1.0's, and the vectors of tests/cases are theirs. Both send the per-state reliability of
 the specification's last paragraph of "Traceback and soft output". Their layouts break the
-antenna rule in the GDS and the clock-path slew (section "Releases 1.0.2 and 1.2.1"). `make
-signoff` builds release 1.0's sources with the present flow, that is release 1.0.2, and signs
+antenna rule in the GDS and the clock-path slew (section "Releases 1.0.3 and 1.2.2"). `make
+signoff` builds release 1.0's sources with the present flow, that is release 1.0.3, and signs
 it off, and CI runs both releases' benches.
 
 ## Release 2.0 in work: the 100 MHz grade `jdet100`
@@ -182,31 +190,35 @@ of release 1.2 from a clean clone. The design review's cases each have their tes
 (doc/design_review.rst). The integration notes (doc/integration.rst) and the flow baseline
 (doc/flow.rst) go with the views.
 
-Releases 1.0.2 and 1.2.1 have nothing pending; the rows in signoff/pending are the grade's.
-Of the items that sign-off does not show, the GDS antenna rule and the SDC's clock-path slew at
-ss (`jdet:electrical:slew/func/ss_100C_1v60`, `jdet:electrical:slew/shift/ss_100C_1v60` and
-their `jdet-reliability` twins) are met on both. What remains weak:
+Releases 1.0.3 and 1.2.2 have nothing pending; the rows in signoff/pending are the grade's.
+Of the items that sign-off does not show, the GDS antenna rule, the SDC's clock-path slew at ss
+(`jdet:electrical:slew/func/ss_100C_1v60`, `jdet:electrical:slew/shift/ss_100C_1v60` and their
+`jdet-reliability` twins) and the RC correlation of the requirements' "Flow bring-up" are met on
+both. What remains weak:
 
-- The layouts of releases 1.0.2 and 1.2.1 were not built from a clean clone of 3b2b889. Their
-  synthesis and placement came from `base-1.0` and `base-1.2`, clean-clone builds of cf62e16
-  with the same stage hashes, and the two layouts ran side by side in the work tree's build. At
-  75999a9, `make signoff-layout THREADS=8` and `make reliability-layout` there found nothing to
-  redo.
-- `make rc-correlation` fails on release 1.2.1: one of the 500 paths lies beyond 5%
-  (`u_sv1.u_macro/dout0[2]` to `u_traceback.member[0]_reg/D`, -5.18%), since the path runs
-  through two antenna buffers that the global-route estimate did not have. The mean is +1.02%.
-  Release 1.0.2 passes it.
-- Release 1.2.1's clock-pin slew at tt is 149.1 ps against sign-off's 150 ps.
-- Release 1.0.2's hold at ff is +0.026 ns by sign-off, on the input `res_ready` to
-  `u_output.queue_count[0]_reg`, where the flow's own SDC reads +0.051 ns.
+- The layouts of releases 1.0.3 and 1.2.2 were not built from a clean clone of 01af53e. Their
+  synthesis and placement came from `base-1.0` and `base-1.2`, clean-clone builds of cf62e16,
+  and their clock trees from `rel-1.0.2` and `rel-1.2.1` in the work tree, all with the same
+  stage hashes, so make started at global route. The two layouts ran side by side in the work
+  tree's build.
+- Release 1.2.2's clock-pin slew at tt is 148.0 ps against sign-off's 150 ps.
+- Release 1.0.3's hold at ff is +0.033 ns by sign-off, on the input `res_ready` to
+  `u_output.queue_count[0]_reg`, where the flow's worst hold at ff is +0.050 ns.
 - The GDS antenna check is our own script. It was seen to fail on the rebuilt layouts of cf62e16
   (17 and 33 nets) and on two of its three small layouts. It counts no tap diffusion as a
   protection, and checks no cumulative ratio, which the technology LEF does not give.
+- The antenna prediction at global route is our own script too, judged only against the GDS
+  check on `rel-1.0.2` and `rel-1.2.1` (every net found, within -2.1% to +4.8%). Clock nets and
+  nets over the share on met1 or met2 alone are left to the routed check, which found none on
+  releases 1.0.3 and 1.2.2; a net that the prediction misses gets its buffer after routing,
+  where the estimate does not see it.
 - Release 1.1's layout, an ECO on release 1.0's, was neither measured by the GDS check nor laid
   out again.
-- The grade's layout has not been run with the clock-net slew mend and the antenna stage.
+- The grade's layout has not been run with the clock-net slew mend and the antenna buffers.
 - The antenna stage repeats the ECO stage's legalisation and routing steps rather than sharing
-  them (flow/layout/antenna.tcl, flow/layout/eco.tcl).
+  them (flow/layout/antenna.tcl, flow/layout/eco.tcl), scripts/macro_antenna_areas.py repeats
+  the GDS check's connectivity set-up, and the global-route stage writes its second setup and
+  hold repair out again. They were left so as not to change scripts that the built layouts hash.
 
 - Releases 1.0 and 1.1 keep the per-state reliability and send most wrong bits at 63. They are
   frozen, and release 1.2 replaces them.
@@ -219,19 +231,18 @@ their `jdet-reliability` twins) are met on both. What remains weak:
 - The pair path into `pair_low` from the burst's modulation (through the label lookup) had
   +0.98 ns at synthesis with ideal clocks, the smallest of the new paths; release 1.2's routed
   setup is +0.887 ns over the whole block.
-- Releases 1.0.2 and 1.2.1 were not built by one `make signoff` or `make reliability-signoff`:
-  the layouts ran first, and then the own checks and the sign-off runs side by side. `make
+- Releases 1.0.3 and 1.2.2 were not built by one `make signoff` or `make reliability-signoff`:
+  the layouts ran first, and then the own checks and the sign-off runs side by side. The proofs
+  on release 1.0's RTL, which did not change, were not run again for release 1.0.3. `make
   signoff`, which builds release 1.0, the grade and release 1.2, has not been run since release
   1.2 and the grade's new sources came in.
-- Release 1.2.1's hold at ff is +0.048 ns by sign-off, inside the 50 ps uncertainty that the
-  routed stage targets, since the antenna stage came after the ECO stage's hold repair.
 - Sign-off counts every port budget from its reference register's late arrival on setup and
   early arrival on hold, and the models follow it. For an output that is part of
   clk_core's spread at ss that a chip with a tree of its own does not get back (integration
   notes, "Timing models").
 - In release 1.0 the block's own wire used up to 293 of the kit's antenna side-area ratio of 400
   on `scan_en`, so the chip has little met2 or met3 left before it needs a diode at some pins.
-  Releases 1.0.2 and 1.2.1 were not measured for it.
+  Releases 1.0.3 and 1.2.2 were not measured for it.
 - The ACS `running` flag never reset (survivor 106 of release 1.2's draw) is proved to change
   no output with shift mode off (`make running-proof`, Yosys PDR with ghost flags on every
   register that a stale `running` writes). The ghost flags' mark rules are written from the RTL
