@@ -104,8 +104,9 @@ Checks
 
 ``signoff run --record`` gave ``SIGNOFF PASS jdet: 30 passed`` and
 ``SIGNOFF PASS jdet-reliability: 30 passed`` (not applicable: frozen,
-levels, faults, record), whose figures are in runs/signoff.csv. The own
-checks:
+levels, faults, record), whose figures are in runs/signoff.csv. With
+``--release`` at commit 90609f7, against those figures, each gave 31 passed
+(not applicable: frozen, levels, faults). The own checks:
 
 ================== ================================ ================================
 check              rel-1.0.3                        rel-1.2.2

@@ -33,7 +33,9 @@ from `base-1.2`, a clean clone of cf62e16 built at eight threads, all with the s
 It was not built from a clean clone of 01af53e. The views were committed at e8e5d53, and the own
 checks ran beside `signoff run signoff/jdet-reliability.toml -j 6 --record` (figures in
 runs/signoff.csv). The verdict is **SIGNOFF PASS**: `SIGNOFF PASS jdet-reliability: 30 passed;
-not applicable: frozen, levels, faults, record`.
+not applicable: frozen, levels, faults, record`. The same build judged with `--release` at
+commit 90609f7, against the recorded figures, gives `SIGNOFF PASS jdet-reliability: 31 passed;
+not applicable: frozen, levels, faults`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -72,8 +74,8 @@ derate, and power and IR drop on its assumed 6 mW, so those figures are estimate
 | 1.2 | 5194134 (layout), e12a17c (record) | per-bit reliability, as a new layout in the same outline and pins | `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: lock, frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 8 --release` on the clean clone's build of `rel-1.2` at e12a17c; at 59e3056 the clone's `make reliability-layout` found nothing to redo |
 | 1.0.2 | 3b2b889 (layout), abca07c (views, record) | release 1.0's sources laid out again with the clock-net slew mend and the GDS-judged antenna stage | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml -j 6 --release` on `rel-1.0.2` at c3db4eb |
 | 1.2.1 | 3b2b889 (layout), 495d056 (views, record) | release 1.2's sources laid out again, as release 1.0.2; its own RC correlation check fails (one of 500 paths at -5.18%) | `SIGNOFF PASS jdet-reliability: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 6 --release` on `rel-1.2.1` at c3db4eb |
-| 1.0.3 | 01af53e (layout), 3f81bce (views, record) | release 1.0's sources laid out again with antenna buffers at global route | `SIGNOFF PASS jdet: 30 passed; not applicable: frozen, levels, faults, record` | `signoff run signoff/jdet.toml -j 6 --record` on `rel-1.0.3` |
-| 1.2.2 | 01af53e (layout), e8e5d53 (views, record) | release 1.2's sources laid out again, as release 1.0.3 | `SIGNOFF PASS jdet-reliability: 30 passed; not applicable: frozen, levels, faults, record` | `signoff run signoff/jdet-reliability.toml -j 6 --record` on `rel-1.2.2` |
+| 1.0.3 | 01af53e (layout), 3f81bce (views, record) | release 1.0's sources laid out again with antenna buffers at global route | `SIGNOFF PASS jdet: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet.toml -j 5 --release` on `rel-1.0.3` at 90609f7; at 90609f7 `make signoff-layout THREADS=8` found nothing to redo |
+| 1.2.2 | 01af53e (layout), e8e5d53 (views, record) | release 1.2's sources laid out again, as release 1.0.3 | `SIGNOFF PASS jdet-reliability: 31 passed; not applicable: frozen, levels, faults` | `signoff run signoff/jdet-reliability.toml -j 5 --release` on `rel-1.2.2` at 90609f7; at 90609f7 `make reliability-layout` found nothing to redo |
 | 2.0 (in work) | see below | the 100 MHz grade `jdet100`: release 1.2's function at 10 ns in release 1.1's outline | not signed off: items in signoff/pending | no sign-off of the grade's present sources |
 
 A release holds the GDS, the abstract LEF and Liberty models (views/), the final netlists with
@@ -200,7 +202,8 @@ both. What remains weak:
   synthesis and placement came from `base-1.0` and `base-1.2`, clean-clone builds of cf62e16,
   and their clock trees from `rel-1.0.2` and `rel-1.2.1` in the work tree, all with the same
   stage hashes, so make started at global route. The two layouts ran side by side in the work
-  tree's build.
+  tree's build. At 90609f7, `make signoff-layout THREADS=8` and `make reliability-layout` there
+  found nothing to redo.
 - Release 1.2.2's clock-pin slew at tt is 148.0 ps against sign-off's 150 ps.
 - Release 1.0.3's hold at ff is +0.033 ns by sign-off, on the input `res_ready` to
   `u_output.queue_count[0]_reg`, where the flow's worst hold at ff is +0.050 ns.
