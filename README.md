@@ -283,7 +283,7 @@ Tcl, GNU make, Python 3 with NumPy and KLayout's Python module (`$PYTHON_EXE` or
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, run by CI as `make -j3 test THREADS=4 RELIABILITY_THREADS=4`: model self-test, release 1.0's proofs and the grade's proofs, the GDS antenna check on its three small layouts (`make antenna-cases`), `signoff run --only lock,design,bench,coverage,mutants` of release 1.2 (`make reliability-bench`) and of the grade (`make grade-bench`), `--only lock,design,bench` of releases 1.0 and 1.1 (`make release-bench`), and release 1.2's flow through placement with the floorplan and scan check and its spoiled copies, `signoff run --early` and the floorplan check against release 1.1 (`make reliability-ci`). The grade's placement left CI when its utilization went past the bound. `.ci/run` in a clean clone of 3e56c20 with an empty HOME passed in 35 minutes, past the 20-minute aim, most of it release 1.2's global placement at four threads |
+| `make test` | the landing checks, run by CI as `make -j3 test THREADS=4 RELIABILITY_THREADS=4`: model self-test, release 1.0's proofs and the grade's proofs, the GDS antenna check on its three small layouts and the antenna prediction on its four guide cases (`make antenna-cases`), `signoff run --only lock,design,bench,coverage,mutants` of release 1.2 (`make reliability-bench`) and of the grade (`make grade-bench`), `--only lock,design,bench` of releases 1.0 and 1.1 (`make release-bench`), and release 1.2's flow through placement with the floorplan and scan check and its spoiled copies, `signoff run --early` and the floorplan check against release 1.1 (`make reliability-ci`). The grade's placement left CI when its utilization went past the bound. `.ci/run` in a clean clone of 90609f7 with an empty HOME passed in 40 minutes, past the 20-minute aim, beside two sign-off runs for much of it; most of it is release 1.2's global placement at four threads |
 | `make signoff` | release 1.0, the grade and release 1.2 from a clean checkout to GDS and views (two makes at a time), the own checks and proofs of all three, and their sign-off runs (`jdet`, `jdet100`, `jdet-reliability`); `SIGNOFF_FLAGS=--record` or `--release` pass on. Before the grade, from an empty build folder at eight threads it took 5,254 s in `signoff-clean`; in its present form it has not been run |
 | `make reliability-sources`, `make reliability-bench`, `make reliability-place`, `make reliability-layout`, `make reliability-floorplan`, `make reliability-checks`, `make reliability-proofs`, `make reliability-signoff` | release 1.2 in build/jdet-reliability: patched sources, bench with coverage and mutants, layout stages, floorplan check against release 1.1, own checks, proofs on the patched RTL, and all of them with the sign-off run |
 | `make synth`, `make place`, `make cts`, `make grt`, `make drt` | synthesis and the layout stages, each restarting from the stage whose inputs changed |
